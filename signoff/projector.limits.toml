@@ -76,3 +76,11 @@ min = 1.0
 [[goal]]
 figure = "bench_back_entries_per_cycle"
 min = 0.85
+
+# Outline: 1.25:1 (W:H) at 48% starting utilization of the frozen RTL with
+# its twelve banks gives a die of about 22,270 um2; the bounds hold it to
+# within 1% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 22050
+max = 22500
