@@ -17,6 +17,12 @@ SIM4 := tools/sim4.sh
 # EQUIVALENCE
 EQCHECK := tools/eqcheck.sh
 
+# OPEN TOOLS
+# Pictures, the GDS merge and the project's own layout checks.
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON ?= python3
+
 # INSTALLED
 .PHONY: tools
 tools:
