@@ -5,9 +5,6 @@ PNR_DIR := $(BUILD_DIR)/pnr
 VIEWS_DIR := $(BUILD_DIR)/views
 NETLIST ?= $(BUILD_DIR)/synth/projector.v
 FLOW_SDC ?= constraints/flow.sdc
-OPENROAD ?= openroad
-KLAYOUT ?= klayout
-PYTHON ?= python3
 
 export PLATFORM_DIR TECH_DIR PNR_DIR VIEWS_DIR PNR_THREADS
 export NETLIST
