@@ -174,7 +174,7 @@ Units
 
 The parameter ``LANES`` may be 16 or 8. At 8 an entry takes two cycles
 (replicas 0 to 7, then 8 to 15), which caps the back pass at 0.5 entries a
-cycle. The throughput targets need 16, and 16 is what we build and size.
+cycle. The throughput targets need 16, and the block is built and sized at 16.
 
 The installed Verilog models of both macros do not match their LEF and Liberty
 views, so the project writes bank models to the Liberty pin lists.
@@ -441,8 +441,8 @@ core at 48%                     24,360 um2
 core at 1.25:1                  about 175 x 140 um
 ==============================  =============================
 
-Standard cells then fill about 39% of the area left beside the macros. We will
-recompute the core from the cell count of the first synthesis.
+Standard cells then fill about 39% of the area left beside the macros. The
+core will be recomputed from the cell count of the first synthesis.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -528,8 +528,8 @@ the tree builder's macro tree and hung on the register tree, each behind its
 own leaf buffer, because a separate macro tree clocks the SRAMs early and costs
 hold buffers. Clock buffers and clock gates are LVT. Each RTL clock gate is
 copied to the leaves, so that a gate drives a cluster of at most 16 registers
-itself rather than standing in series with a leaf buffer. We tried a
-hand-built H with four quadrant taps first. Its four trees came out up to
+itself rather than standing in series with a leaf buffer. A hand-built H
+with four quadrant taps was tried first. Its four trees came out up to
 17 ps apart, for 75 to 78 ps of skew at SS, against 62 ps with the tree
 builder below the centre buffer.
 
@@ -560,23 +560,25 @@ vertical straps on M7. The M7 straps are the block's VDD and VSS pins. The
 macros' M4 supply stripes are joined by M5 straps across each macro.
 
 The chip feeds the M7 straps at points, not along their length. Until chip
-integration gives the positions, we take feed points on M7 at a 40 um pitch in
-both directions, listed as ``power.sources`` in the sign-off configuration.
+integration gives the positions, feed points are assumed on M7 at a 40 um
+pitch in both directions, listed as ``power.sources`` in the sign-off
+configuration.
 Over the 166.3 x 133.9 um die that is 5 x 4 points a rail. Fed along whole
 straps, the drop check could not fail.
 
 Static drop must stay within 3% of the supply on each rail, judged at the
-typical corner (21 mV at 0.7 V).
-The SRAM estimate is 4 mW for each image bank and 6 mW for each correction bank,
-64 mW in all, and we estimate about 100 mW for the block, or about 160 mA a
-rail. The strap pitch is set by that drop and by the tracks that the crossbar
-and write-back buses need on M5 to M7. The README gives the grid's share of
-M5, M6 and M7 tracks and the drop on each rail.
+typical corner (21 mV at 0.7 V). The strap pitch is set by that drop and by the
+tracks that the crossbar and write-back buses need on M5 to M7. The README
+gives the grid's share of M5, M6 and M7 tracks and the drop on each rail.
 
-Sign-off adds the bank estimates to the power that the macros' Liberty views
-already state, so it counts about 122 mW for the banks and 141 mW for the
-block, or about 200 mA a rail. Most of that current enters at the banks, which
-stand along the die's edges, so the grid is sized for them:
+Whole sign-off run 4 (commit 97391cd) measured 141.6 mW for the block at TT on
+the bench workload, about 200 mA a rail at 0.7 V. The twelve banks take
+122.6 mW of it. Their own Liberty views state 58.6 mW, and sign-off adds an
+estimate to each instance (4 mW for an image bank and 6 mW for a correction
+bank, 64 mW in all) for the rest. The bank figures rest on typical-only views
+and are estimates. The plan had estimated about 100 mW for the block (about
+160 mA a rail), with 64 mW of it in the banks. Most of the current enters at
+the banks, which stand along the die's edges, so the grid is sized for them:
 
 =====================  ===========  ==========  ===========================
 layer                  width        pitch       use
