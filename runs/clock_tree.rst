@@ -89,5 +89,7 @@ capacity, each with free tracks, and detailed routing went 4,476, 945, 314,
 78, 24 and 0 violations. Sign-off's subsets on run 4 read setup +34.8 ps
 (func, SS), hold +8.2 ps (FF, both modes), clock latency 255 ps, skew 18.1 ps,
 port skew 9.0 ps and clock slew 35.7 ps, with placement, grid, macros,
-routing, DRC and LVS clean. DRC ran on 48 of 238 windows, as sign-off samples
-a die of this size. Fast-corner hold keeps only about 8 ps.
+routing, DRC and LVS clean. Sign-off's DRC ran the deck on only 48 of the
+die's 238 windows of 10 um, a sample that it draws on a die of this size, so
+the other 190 windows were not checked. Fast-corner hold keeps only about
+8 ps.

@@ -13,7 +13,8 @@ was too weak, not one corner.
 Cause
 -----
 
-We read the solver's segment currents and the drop around single feed points.
+The solver's segment currents and the drop around single feed points show
+three causes.
 
 * The twelve feed points of a rail stood on a 40 um grid whose outer columns
   were 27 um in from the west and east edges, where the image banks and the
@@ -65,9 +66,9 @@ On the rebuilt layout (commit 70e33a3), ``signoff run --only power,ir`` gave::
 
 The layout routes with no violation. The first whole run on it (setup
 +11.2 ps, hold +8.6 ps) failed only on a port buffer that repair had taken
-away, which ``signoff_full2.rst`` records with its fix. ``make grid-tracks``
-gives the grid's share of tracks as M5 14.3%, M6 47.2% and M7 47.4%, against
-7.7%, 14.2% and 12.0% before.
+away, which the record Whole sign-off runs 2 to 4 gives with its fix.
+``make grid-tracks`` gives the grid's share of tracks as M5 14.3%, M6 47.2%
+and M7 47.4%, against 7.7%, 14.2% and 12.0% before.
 
 The feed points stand up to 3 um from the die edge. If chip integration places
 the bumps elsewhere, or on a coarser grid for each rail, the check must be

@@ -20,6 +20,12 @@ judge (antenna, frozen, rebuilt, levels, faults). The failures of equiv, rtl,
 crossings, power, clocks and record were only pending rows under which
 nothing failed, and those rows are removed.
 
+The DRC pass covers a sample of the die. Sign-off's subsets on the same layout
+ran the deck on 48 of the die's 238 windows of 10 um (record Clock tree and
+first clean route, run 4). This run's own report is not kept, and its DRC is
+taken to have sampled the die in the same way, so most of the die was not
+checked.
+
 Diagnosis
 ---------
 

@@ -1,8 +1,9 @@
 Whole sign-off runs 2 to 4
 ==========================
 
-Both runs read the layout with the grid of ``power_grid.rst`` and the line-sum
-select of commit 7880155 (38,871 synthesized cells).
+All three runs read the layout with the grid of the record Power grid for
+point feeds and the line-sum select of commit 7880155 (38,871 synthesized
+cells).
 
 Run 2, commit 2e70eaa
 ---------------------
@@ -67,8 +68,8 @@ hold margin   setup, SS   hold, FF
 
 The hold buffers on the input ports also delay their setup paths, and the
 worst setup path at 20 ps runs from ``tile_rsp_ready`` to the response count
-of the tile port. We took 20 ps, which leaves both margins near 16 ps. The
-whole run with ``--record`` passed, and its verdict lines are in
+of the tile port. A margin of 20 ps was taken, which leaves both margins near
+16 ps. The whole run with ``--record`` passed, and its verdict lines are in
 ``runs/signoff_full2.txt``::
 
     PASS  slack        42 of 42 items passed
@@ -85,3 +86,14 @@ parasitics (``make checks checks-bad``). On run 4: clock insertion 301.0 ps
 and skew 27.3 ps at SS on the routed database, SLVT 6.3% of 48,707 cells,
 all 16 scan chains shift clean, and no control output is unknown after each
 reset. Each bad case failed as intended.
+
+What was not checked
+--------------------
+
+Sign-off's DRC passes on a sample of this die, not on all of it. Its report
+of run 4 says that the deck's 258 rules ran on 48 of the die's 238 windows of
+10 um, so the other 190 windows were not checked. Inside those windows the
+banks are black boxes taken as their LEF pins, and 90,529 markers in 13 rules
+that stock blocks break too are not judged. No run of this record drew other
+windows (``--seed``). ASAP7 has no LVS deck, so sign-off's LVS traced the
+GDS's metal and vias to the cells' pins and extracted no device.

@@ -1,8 +1,8 @@
 Trial netlist through routing
 =============================
 
-We took the first synthesized netlist of the whole RTL (38,120 cells,
-LANES = 16, four line-sum sets and four beats of row read-ahead) through the
+The first synthesized netlist of the whole RTL (38,120 cells, LANES = 16,
+four line-sum sets and four beats of row read-ahead) was taken through the
 layout stages at 8 threads, in 3 min 15 s from floorplan to GDS.
 
 Synthesis counted 38,360 cells and 10,102 registers at LANES = 16
