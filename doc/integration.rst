@@ -1,164 +1,292 @@
 Integration notes
 =================
 
-The ``projector`` block is a flat hard block of about 175 x 140 um on ASAP7,
-with M1 to M7 only, clocked at 952 ps on ``clk`` and 2857 ps on ``hclk``. It is
-signed off as one level. These notes cover what the chip needs in order to
-place, feed, clock and time it.
+The ``projector`` block is a flat hard block of 166.32 x 133.92 um on ASAP7,
+with metal layers M1 to M7 only. It runs ``clk`` at 952 ps and ``hclk`` at
+2857 ps and is signed off as a single level. Figures below come from whole
+sign-off run 4 on commit 97391cd (record Whole sign-off runs 2 to 4) unless a
+row names another source. Rows read from ``build/`` name the command that wrote
+them, and all of them come from the layout of run 4, whose DEF is the one that
+sign-off read. The tables are to be updated whenever the layout is rerun.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views to ``build/views/``. They are built
-from the routed database and are never committed.
+``make views`` writes the views from the routed database. The LEF, the
+Liberty views and the SDC of each mode are committed in ``views/``, together
+with checks that compare the Liberty models with flat timing of the netlist
+and SPEF, and a check of the LEF. The GDS, the routed netlist and the SPEF stay
+in ``build/views/`` and are not committed.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 50
+=======  ==========================================================  ================
+view     file                                                        kept in
+=======  ==========================================================  ================
+LEF      ``projector.lef``                                           ``views/``
+Liberty  ``projector_ss.lib``, ``projector_tt.lib``,                 ``views/``
+         ``projector_ff.lib``
+SDC      ``projector_func.sdc``, ``projector_shift.sdc``             ``views/``
+GDS      ``projector.gds``                                           ``build/views/``
+netlist  ``projector.v``, routed, scan stitched                      ``build/views/``
+SPEF     ``projector.spef``                                          ``build/views/``
+=======  ==========================================================  ================
 
-   * - view
-     - file
-     - notes
-   * - GDS
-     - ``projector.gds``
-     - merged with the kit's cell layouts, seven metal layers
-   * - LEF
-     - ``projector.lef``
-     - abstract read against the seven-layer technology LEF
-   * - Liberty
-     - ``projector_ss.lib``, ``projector_tt.lib``, ``projector_ff.lib``
-     - one per corner, each written in a session of its own
-   * - netlist
-     - ``projector.v``
-     - routed, with scan stitched
-   * - SPEF
-     - ``projector.spef``
-     - extracted from the routed database
-   * - SDC
-     - ``projector_func.sdc``, ``projector_shift.sdc``
-     - one per mode
+Each Liberty view is written in a session of its own, because with several
+corners loaded the fast view takes the slow clock-to-output and hides hold
+misses in the chip. The Liberty views put no driving cell on ``clk`` and
+``hclk``, since the chip's own clock buffer drives them. Every other input is
+driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF. The SDC
+views keep the constraints as written, with ``BUFx2_ASAP7_75t_R`` on the clock
+ports too.
 
-The Liberty views are written from constraints without a driving cell on the
-clock port, so their arcs leave out the port driver, and the chip's own clock
-buffer takes its place. Flat timing of the chip can use the netlist and SPEF
-instead of the Liberty views.
+Pins and port budgets
+---------------------
 
-Placement and pins
-------------------
+The block is placed unrotated (R0), so that each pin group faces its
+interface. Positions are pin centres in the block's coordinates, from the LEF
+view (``build/views/projector.lef``, written by ``make views``).
 
-The outline is 1.25 to 1 (W:H). The block is placed unrotated, so that its
-pin edges meet the interfaces as listed below.
+=================================  ======  =====  ====  ===================  ==================  =============
+ports                              edge    layer  pins  position (um)        budget              clock
+=================================  ======  =====  ====  ===================  ==================  =============
+``row_*``                          west    M4     66    y 58.3 to 74.4       430 ps              ``clk``
+``ratio_*``, ``sum_*``             east    M4     196   y 58.3 to 75.6       380 ps              ``clk``
+``tile_*``                         north   M5     271   x 51.0 to 108.8      475 ps              ``clk``
+``ahb_*``                          south   M5     83    x 51.0 to 61.8       1.4 ns              ``hclk``
+``scan_in*``, ``scan_out*``        south   M5     32    x 51.0 to 115.3      3.0 ns in shift,    chain's clock
+                                                                             475 ps in func
+``scan_en``, ``scan_mode``         south   M5     2     x 54.5, 60.9         static in a mode    none
+``hclk``                           south   M5     1     x 57.7               clock pin
+``clk``                            south   M5     1     x 16.1               clock pin
+``rst_n``                          south   M5     1     x 20.7               asynchronous        none
+=================================  ======  =====  ====  ===================  ==================  =============
 
-=======  ======  ============================================================
-edge     layer   ports
-=======  ======  ============================================================
-west     M4      ``row_*``, in the middle of the edge
-east     M4      ``ratio_*``, ``sum_*``, in the middle of the edge
-north    M5      ``tile_*``, in the middle of the edge
-south    M5      ``clk`` and ``rst_n`` near the west end, then ``hclk``,
-                 ``ahb_*`` and ``scan_*`` in the middle of the edge
-=======  ======  ============================================================
+A budget is the share of the period that the chip's side of a path may take
+(``-max`` of the input or output delay). It counts from the mean clock arrival
+at the block's port registers, not from the clock pin, and the minimum delay is
+0 ps from the same point. Data inputs are registered at the edge and outputs
+come from flops, so only the port buffer stands between a pin and its
+register. The mean arrivals below assume ``BUFx2_ASAP7_75t_R`` on the clock
+pin. A stronger or weaker clock driver in the chip shifts them by the
+difference in its delay, and a weaker data driver or a load above 4 fF needs
+the block's port timing rerun.
 
-Data inputs are registered at the block's edge and outputs come from flops,
-so the chip sees no logic in front of a port. The port budgets below
-count from the mean clock arrival at the block's registers, and the chip's side
-of each path must fit within them.
+============================  ========  ========  ========  ====================
+clock (port registers)        SS        TT        FF        skew at SS
+============================  ========  ========  ========  ====================
+``clk`` (945)                 268.5 ps  205.9 ps  170.4 ps  12.3 ps
+``hclk`` (83)                 72.3 ps   52.8 ps   42.0 ps   0.7 ps
+============================  ========  ========  ========  ====================
 
-===============================  ========================  =================
-ports                            chip's share of the path  clock
-===============================  ========================  =================
-``row_*``                        430 ps                    ``clk``
-``ratio_*``, ``sum_*``           380 ps                    ``clk``
-``tile_*``                       475 ps                    ``clk``
-``ahb_*``                        1.4 ns                    ``hclk``
-``scan_in*``, ``scan_out*``      3.0 ns                    shift, 10 ns
-===============================  ========================  =================
-
-The block's margins were derived with inputs driven by ``BUFx2_ASAP7_75t_R``
-and ports loaded with 4 fF. A stronger load or a
-weaker driver at the chip needs the block's timing rerun.
-
-Seven-layer stack
------------------
-
-The block uses M1 to M7 only. Its technology is derived at build time from the
-installed ASAP7 platform by removing M8, M9, V7 and V8 from the routing, power
-and pin layers, so the kit's DRC and LVS decks apply unchanged. V9 and the Pad
-layer go too, since no via reaches them without M9. The GDS holds no
-shape on M8, M9, V7 or V8 (GDS layers 80, 90, 75 and 85), which a project script
-checks on each final GDS. The crossbar, the write-back buses and
-the grid take most M5 to M7 tracks, so we expect no room for chip routing over
-the block.
+These are the port-skew items of sign-off's clock check in run 4
+(``build/signoff/projector/report.json``). The record gives only the 268 ps
+at SS.
 
 Clock
 -----
 
-``clk`` enters at the south-west corner, the only point that the chip's clock
-spine passes. From that pin the tree reaches all registers and all
-twelve SRAM clock pins within an insertion delay of 350 ps and a skew of 80 ps,
-including the port driver, the clock gates and the 5% derate. The Liberty views
-carry the resulting latency, so the chip balances against those figures rather
-than against zero. ``clk`` drives all SRAMs, and nothing inside the block
-divides or forwards it.
+``clk`` enters on the south edge 16.1 um from the south-west corner, the only
+point that the chip's clock spine passes, and clocks the core and all twelve
+SRAMs. ``hclk`` enters on the south edge at 57.7 um. Nothing in the block
+divides or forwards either clock. The two are asynchronous, and their only
+crossing is the register handshake through two-flop synchronizers, so the
+chip constrains them as asynchronous clock groups.
 
-Clocks and resets
------------------
+The chip balances its own sinks against the block's insertion delay, not
+against zero. The specification holds the block to an insertion of at most
+350 ps and a skew of at most 80 ps at SS, port driver included. Its clock
+budget gives that driver 31 ps at SS, which the Liberty views leave out.
 
-* ``hclk`` is asynchronous to ``clk``. The only crossing is the register
-  handshake inside the block, with two-flop synchronizers, so the chip
-  constrains the two clocks as asynchronous groups.
-* ``rst_n`` is asserted asynchronously and released inside the block through a
-  synchronizer on each clock. It must be held low for at least four ``hclk``
-  periods and must be asserted at power-up.
-* ``ahb_hresetn`` comes from the AHB-Lite reset, released synchronously to
-  ``hclk``, and is timed as an AHB-Lite input.
-* Either reset may be asserted alone while the other domain runs. The effect of
-  each is given in the interface description, Resets.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 27
 
-Power
------
+   * - figure
+     - SS
+     - TT
+     - FF
+     - source
+   * - ``clk`` latest arrival, with driver
+     - 301.0 ps
+     -
+     -
+     - ``make check-clock-tree-routed`` on run 4
+   * - ``clk`` skew, spread of late arrivals
+     - 27.3 ps
+     -
+     -
+     - ``make check-clock-tree-routed`` on run 4
+   * - ``clk`` latency (mean arrival), with driver
+     - 268 ps
+     -
+     -
+     - sign-off run 4
+   * - ``clk`` skew
+     - 23.2 ps
+     -
+     -
+     - sign-off run 4
+   * - ``clk`` clock-tree path in the Liberty view, min to max, no driver
+     - 233.5 to 270.0 ps
+     - 177.5 to 206.8 ps
+     - 145.2 to 170.8 ps
+     - ``build/views/projector_*.lib``
+   * - ``hclk`` clock-tree path in the Liberty view, min to max, no driver
+     - 54.5 to 58.9 ps
+     - 42.6 to 46.5 ps
+     - 35.5 to 39.0 ps
+     - ``build/views/projector_*.lib``
 
-The block's VDD and VSS pins are its vertical M7 straps. Until the real feed
-positions are given, the block's static drop is judged with feed points on M7
-at a 40 um pitch in both directions, about 5 x 4 points a rail, each on the
-nearest strap of its net. The chip must reach the straps at those points or
-closer together. With other positions the block's drop is rerun.
+The Liberty rows are the rising-edge ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of each view at 20 ps of input slew, written by
+``make views`` from run 4's routed database with its SPEF.
 
-The block is held to a static drop of 3% of the supply on each rail, measured
-from its feed points. That limit is shared with the chip, because the chip's
-drop up to the feed points adds to the block's. The chip's share of its own
-limit must therefore leave the block's 3% free, or the block's limit has to be
-lowered. The plan estimated 100 mW, of which the SRAMs take 64 mW (4 mW for
-each image bank and 6 mW for each correction bank). Sign-off adds those
-estimates to the banks' Liberty power and judges the drop at 141.6 mW, about
-200 mA a rail at the typical corner's 0.7 V. The README gives the drop
-measured on each rail.
+Resets
+------
+
+Each reset may be asserted alone, in mid-traffic, while the other domain runs.
+While the core is in reset its readies are low, so no port accepts a transfer.
+The interface description (Resets) lists what each reset clears and keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - ``rst_n`` (core)
+     - ``ahb_hresetn`` (AHB-Lite)
+   * - assertion
+     - asynchronous, low for at least four ``hclk`` periods, and at power-up
+     - synchronous to ``hclk``, timed as an AHB-Lite input (1.4 ns)
+   * - release
+     - through a reset synchronizer on each clock. The readies rise no later
+       than the fourth ``clk`` edge after ``rst_n`` rises, and
+       ``STATUS.core_in_reset`` falls no later than the third ``hclk`` edge.
+     - a transfer in the first ``hclk`` cycle after release is taken
+   * - timing in the chip
+     - none against ``clk`` or ``hclk``. The block bounds the path to its
+       synchronizers to 952 ps and checks no hold on it.
+     - as for the other ``ahb_*`` inputs
+   * - host, afterwards
+     - read ``STATUS`` until ``core_in_reset`` is 0, then write the alias maps
+       and ``CTRL``, reload the image, write or drain every correction beat,
+       and wait for ``update_pending`` to read 0
+     - repeat any access that had not completed. Core registers and the
+       banks are kept, and a register write that was already taken is still
+       applied.
 
 Scan
 ----
 
-The block is fully scanned, with 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``. One chain holds the ``hclk`` flops and fifteen the
-``clk`` flops. The four flops of the two reset synchronizers are left out of
-the chains. The scan report of the final run gives the clock and length of each
-chain.
+The block is fully scanned with 16 chains. ASAP7 scan flops have only an
+inverted output, so a chain of odd length inverts the pattern. The four flops
+of the two reset synchronizers (``u_core_reset`` and ``u_hclk_core_reset``)
+have an asynchronous reset and no scan twin, and are left out of the chains.
 
-======  ===========  =============  =========================================
-mode    ``scan_en``  ``scan_mode``  clocks
-======  ===========  =============  =========================================
-func    0            0              ``clk`` 952 ps, ``hclk`` 2857 ps
-shift   1            1              10 ns on both ``clk`` and ``hclk``
-======  ===========  =============  =========================================
+======  =============  ===========  =================  ===========================================
+mode    ``scan_mode``  ``scan_en``  clocks             scan ports
+======  =============  ===========  =================  ===========================================
+func    0              0            952 and 2857 ps    resting, 475 ps budget on the chain's clock
+shift   1              1            10 ns on both      3.0 ns budget on the chain's clock
+======  =============  ===========  =================  ===========================================
 
-Only these two modes are signed off. ``scan_en`` also drives the clock gates'
-test enable, and ``scan_mode`` bypasses both reset synchronizers, so in test
-``rst_n`` reaches the core registers directly.
+* ``scan_en`` selects shift and opens every clock gate through its test
+  enable.
+* ``scan_mode`` bypasses both reset synchronizers, so ``rst_n`` reaches the
+  core's registers directly. The shift simulation holds ``rst_n`` and
+  ``ahb_hresetn`` high.
+* No chain mixes clocks, so the phase between ``clk`` and ``hclk`` in shift is
+  free.
+* Only ``func`` and ``shift`` are signed off. Capture (``scan_en`` low with
+  ``scan_mode`` high) is not a signed-off mode, and the project has no test
+  patterns beyond the shift simulation.
+
+========  ========  ==========  ==========
+chain     clock     length      output
+========  ========  ==========  ==========
+0 to 3    ``clk``   709         inverted
+4         ``clk``   710         true
+5 to 13   ``clk``   709         inverted
+14        ``clk``   704         true
+15        ``hclk``  85          inverted
+========  ========  ==========  ==========
+
+The lengths come from ``build/pnr/scan_chains.txt``, which the flow's chain
+stitching writes after global placement (``make place``, run 4's layout). The
+scan shift simulation on run 4's routed netlist (``make check-scan-shift``)
+passed on every chain with these lengths and polarities.
+
+Power
+-----
+
+The block's VDD and VSS pins are its vertical M7 straps, 0.544 um wide at a
+2.7 um pitch for each pair. The chip feeds them at points. The drop was judged
+with 20 feed points a rail, on a 40 um grid centred on the die and each moved
+onto the nearest strap of its net. They are listed as ``power.sources`` in the
+sign-off configuration, written by ``scripts/power_sources.py`` from the
+floorplan DEF.
+
+====  ==============================================  ================================
+rail  x of the columns (um)                           y of the rows (um)
+====  ==============================================  ================================
+VDD   3.635, 44.135, 81.935, 122.435, 162.935         6.96, 46.96, 86.96, 126.96
+VSS   2.835, 43.335, 83.835, 124.335, 162.135         6.96, 46.96, 86.96, 126.96
+====  ==============================================  ================================
+
+=========================  ===================================================
+figure                     run 4
+=========================  ===================================================
+power at TT, workload      141.6 mW, about 200 mA a rail at 0.7 V
+of which the twelve banks  122.6 mW (58.6 mW Liberty, 64 mW added estimates)
+static drop, VDD           2.17% (15.2 mV), worst near x 13.3, y 129.9 um
+static drop, VSS           2.09% (14.6 mV), worst near x 13.3, y 130.1 um
+=========================  ===================================================
+
+The worst points lie near the north-west corner and come from sign-off's
+report of run 4 (``build/signoff/projector/report.json``). The bank power rests on typical-only views and the added
+estimates, so the drop is an estimate too.
+
+The block's limit is 3% of the supply on each rail, counted from its feed
+points. The chip's drop up to those points adds to it, so the chip's share of
+its own limit must leave the block's 3% free, or the block's limit has to be
+lowered. With the chip's bump positions, replace ``sources.VDD`` and
+``sources.VSS`` in the ``[power]`` table of ``signoff/projector.toml`` with
+points on the M7 straps under the bumps (layer, x, y in the block's
+coordinates) and judge the drop again with::
+
+    signoff run signoff/projector.toml --only power,ir
+
+Routing over the block
+----------------------
+
+The chip must not route over the block on M5 to M7. The grid takes 14.3% of
+the M5 tracks and 47.2% and 47.4% of M6 and M7 (``make grid-tracks`` on
+run 4's layout). The block's own signals add 90.3 mm of wire on M5, 55.2 mm
+on M6 and 21.4 mm on M7 (sign-off's report of run 4). The LEF view obstructs
+M1 to M7 over the whole outline. The chip's stack also ends at M7, so chip
+nets go around the block. The GDS holds no shape on M8, M9, V7 or V8
+(``make check-gds-layers`` on run 4's layout).
 
 SRAM views
 ----------
 
 Both macros, ``fakeram7_128x64`` and ``fakeregfile_128x64``, come with a
-typical timing view only. The block times them with a 10% derate at all
-corners, and figures that rest on them (internal timing to and from the
-macros, power and IR drop) are estimates. No port path passes through a
-macro, because all ports are registered at the edge.
+typical timing view only. The constraints give their cells a derate of 0.90
+early and 1.10 late at every corner, twice the 5% on other cells and nets. The
+sign-off configuration adds 4 mW to each image bank and 6 mW to each correction
+bank on top of their Liberty power. Timing to and from the macros, power and
+IR drop are therefore estimates. No port path passes through a macro, because
+every port is registered at the edge.
+
+Hold in flat timing
+-------------------
+
+The block is repaired with a 20 ps hold margin at FF. Sign-off run 4 then
+measured a worst hold slack of +16.3 ps at FF, and its report gives +29.1 ps
+at TT and +45.3 ps at SS. The worst path at FF starts at a chain input
+(``scan_in[6]`` into ``u_scatter_add``). When a block is timed flat at the
+top, hold inside it has been seen 4 to 6 ps worse than alone. Flat timing of
+the chip may therefore take up to 16.3 ps of the block's hold at FF before a
+path fails, and a loss of 4 to 6 ps leaves about 10 ps. A larger loss must be
+repaired in the block. The chip can time hold at FF flat, with the netlist and
+SPEF, or with the FF Liberty view, which the view checks compare with flat
+timing.
