@@ -562,9 +562,8 @@ macros' M4 supply stripes are joined by M5 straps across each macro.
 The chip feeds the M7 straps at points, not along their length. Until chip
 integration gives the positions, feed points are assumed on M7 at a 40 um
 pitch in both directions, listed as ``power.sources`` in the sign-off
-configuration.
-Over the 166.3 x 133.9 um die that is 5 x 4 points a rail. Fed along whole
-straps, the drop check could not fail.
+configuration. Over the 166.3 x 133.9 um die that is 5 x 4 points a rail. Fed
+along whole straps, the drop check could not fail.
 
 Static drop must stay within 3% of the supply on each rail, judged at the
 typical corner (21 mV at 0.7 V). The strap pitch is set by that drop and by the
