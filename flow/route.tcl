@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement -max_displacement $max_displacement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file [file join $pnr_dir route_congestion_repair.rpt]

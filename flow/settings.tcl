@@ -80,6 +80,7 @@ set clock_wire_layer M5
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 20                      ;# ps, at the fast corner
+set hold_setup_margin 20                ;# ps of setup slack that hold buffers must leave
 
 # ROUTING
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.30 M5 0.25 M6 0.20 M7 0.20}
