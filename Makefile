@@ -79,10 +79,12 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(CONFIG) --early $(NETLIST) --out $(BUILD)/signoff_early
 
-# The whole run comes first, so that the routed clock check reads its
-# extracted parasitics. Both halves run even when the first one fails.
+# The feed points are checked against the floorplan first. The whole run
+# comes before the own checks, so that the routed clock check reads its
+# extracted parasitics. Every part runs even when an earlier one fails.
 signoff: $(FINAL_GDS)
 	status=0; \
+	$(MAKE) check-power-sources check-power-sources-bad || status=1; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad check-gds-layers check-gds-layers-bad || status=1; \
 	exit $$status

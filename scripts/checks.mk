@@ -7,6 +7,7 @@ SCAN_MODELS := $(addprefix --macro-model ,models/fakeram7_128x64.v models/fakere
 .PHONY: check-slvt check-slvt-bad grid-tracks grid-tracks-bad
 .PHONY: check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad
 .PHONY: check-gate-assertions-bad
+.PHONY: power-sources check-power-sources check-power-sources-bad
 
 checks: check-clock-tree check-clock-tree-routed check-slvt grid-tracks check-scan-shift check-reset-x
 checks-bad: check-clock-tree-bad check-slvt-bad grid-tracks-bad check-scan-shift-bad check-reset-x-bad \
@@ -82,3 +83,19 @@ check-gate-assertions-bad: $(BUILD)/cells/icg.v
 	    $(addprefix $(CHECKS_DIR)/gate_bad/rtl/,$(notdir $(RTL))) $(BENCH) +test=workload \
 	    > $(CHECKS_DIR)/gate_bad.log 2>&1
 	grep -m 1 'lanes_idle_gated' $(CHECKS_DIR)/gate_bad.log
+
+# FEED POINTS
+# The power sources in the sign-off configuration are generated from the
+# floorplan. The check fails when the committed list no longer matches it,
+# and power-sources writes the list anew.
+power-sources: $(PNR_DIR)/floorplan.odb
+	$(PYTHON) scripts/power_sources.py $(PNR_DIR)/floorplan.def --write $(CONFIG)
+
+check-power-sources: $(PNR_DIR)/floorplan.odb
+	$(PYTHON) scripts/power_sources.py $(PNR_DIR)/floorplan.def --check $(CONFIG)
+
+check-power-sources-bad: $(PNR_DIR)/floorplan.odb
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) tests/cases/move_strap.py $(PNR_DIR)/floorplan.def $(CHECKS_DIR)/strap_moved.def
+	! $(PYTHON) scripts/power_sources.py $(CHECKS_DIR)/strap_moved.def --check $(CONFIG) > $(CHECKS_DIR)/power_sources_bad.log 2>&1
+	grep '^FAIL power sources' $(CHECKS_DIR)/power_sources_bad.log
