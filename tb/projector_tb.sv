@@ -996,6 +996,8 @@ module projector_tb;
     ratio_hold = 1;
     void'(send_row(random_row(1, 5, '{12, 13}), ratios));
     wait_cycles(200);
+    reg_read(ROWS, data);
+    if (data !== rows_expected - 1) fail($sformatf("ROWS %0d counts a back row that waits for its ratios", data));
     ratio_hold = 0;
     wait_quiet();
     reg_read(STALLS, data);
@@ -1356,6 +1358,61 @@ module projector_tb;
     wait_quiet();
     drain_words('{32, 33, 47, 48, 72, 80, 82, 84, 86});
     wait_ports();
+
+    // A short AHB-Lite reset can end while the acknowledge of the cut read is still on its way.
+    // The read that follows at once must wait for it and return its own register.
+    for (int length = 1; length <= 2; length++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        wait_applied();
+        ahb_start('{ahb_op(0, CTRL)});
+        while (ahb_next == 0) @(negedge hclk);
+        repeat (delay + 1) @(posedge hclk);
+        #0.1 ahb_hresetn = 0;
+        repeat (length) @(posedge hclk);
+        ahb_finish(results);
+        #0.1 ahb_hresetn = 1;
+        if (!results[0].aborted && (results[0].error !== 1'b0 || results[0].rdata !== register_value(CTRL)))
+          fail($sformatf("CTRL read completed before a %0d-cycle AHB-Lite reset returned %h", length, results[0].rdata));
+        ahb_run('{ahb_op(0, MID_MAP0)}, results);
+        if (results[0].aborted || results[0].error !== 1'b0 || results[0].rdata !== register_value(MID_MAP0))
+          fail($sformatf("MID_MAP0 read after a %0d-cycle AHB-Lite reset %0d edges into a CTRL read: response %b, data %h",
+                         length, delay, results[0].error, results[0].rdata));
+      end
+    end
+    check_maps_and_control();
+
+    // An AHB-Lite reset while a map write waits for an open row keeps the write pending.
+    // STATUS must still show it, a read behind it must wait and return its own register,
+    // and the write is applied once when the row ends.
+    begin
+      row_t row = random_row(0, 60, '{6, 46, 66});
+      logic [31:0] value = model.diag_map[95:64] ^ 32'h0000_0100;
+      wait_quiet();
+      header = send_row(row, no_ratios);
+      while (row_serial < header + 3) @(negedge clk);
+      row_hold = 1;
+      wait_cycles(30);
+      reg_write(DIAG_MAP0 + 8'h8, value);
+      repeat (4) @(posedge hclk);
+      #0.1 ahb_hresetn = 0;
+      repeat (2) @(posedge hclk);
+      #0.1 ahb_hresetn = 1;
+      fork
+        ahb_run('{ahb_op(0, STATUS), ahb_op(0, CTRL)}, results);
+        begin
+          wait_cycles(60);
+          row_hold = 0;
+        end
+      join
+      if (results[0].rdata !== 32'h2)
+        fail($sformatf("STATUS %h after an AHB-Lite reset with a map write pending, expected update_pending", results[0].rdata));
+      if (results[1].error !== 1'b0 || results[1].rdata !== register_value(CTRL))
+        fail($sformatf("CTRL read behind a pending map write after an AHB-Lite reset: response %b, data %h",
+                       results[1].error, results[1].rdata));
+      wait_applied();
+      check_maps_and_control();
+      wait_quiet();
+    end
 
     // 4: rst_n alone clears the maps, enable and counters
     model.geometric_maps();
