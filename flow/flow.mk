@@ -71,7 +71,13 @@ $(PNR_DIR)/projector.gds: $(PNR_DIR)/final.odb flow/merge_gds.py
 $(PNR_DIR)/place.def: $(PNR_DIR)/place.odb
 $(PNR_DIR)/route.def: $(PNR_DIR)/route.odb
 
-picture: $(PNR_DIR)/place.png $(PNR_DIR)/route.png
+picture: $(PNR_DIR)/place.png $(PNR_DIR)/route.png $(PNR_DIR)/overview.png
+
+# The overview shows the banks, pins, placed cells, the M6 and M7 straps and
+# the clock trunk of the final layout, with the signal wiring left out.
+$(PNR_DIR)/overview.png: $(PNR_DIR)/final.odb flow/overview_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/overview_picture.py \
+		-rd layout=$(PNR_DIR)/projector.def -rd lef_dir=$(PLATFORM_DIR)/lef -rd out=$@
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/shrink_picture.py
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
