@@ -173,10 +173,12 @@ module projector_tb;
   int tile_serial = 0;
   int tile_accept_cycle[int];
   bit tile_hold = 0;
+  int tile_gap_percent = 0;
 
   always @(negedge clk) begin : tile_driver
     bit offer;
-    offer = rst_n && !tile_hold && tile_queue.size() > 0;
+    offer = rst_n && !tile_hold && tile_queue.size() > 0 &&
+            (tile_gap_percent == 0 || $urandom_range(99) >= tile_gap_percent);
     tile_req_valid = offer;
     tile_req_write = offer ? tile_queue[0].write : 1'($urandom);
     tile_req_addr = offer ? tile_queue[0].addr : 10'($urandom);
@@ -479,11 +481,16 @@ module projector_tb;
   endtask
 
   // The host rule for the tile: back rows give no response, so ROWS is polled.
+  // ROWS moves while it is read, but every read must lie between the last one and the rows sent.
   task automatic wait_rows();
     logic [31:0] rows;
+    logic [31:0] previous = 0;
     for (int tries = 0; tries < 400; tries++) begin
       reg_read(ROWS, rows);
       if (rows === rows_expected) return;
+      if (rows < previous || rows > rows_expected)
+        fail($sformatf("ROWS read %0d after %0d with %0d rows sent", rows, previous, rows_expected));
+      previous = rows;
     end
     fail($sformatf("ROWS never reached %0d (seen %0d)", rows_expected, rows));
   endtask
@@ -503,6 +510,14 @@ module projector_tb;
     if (limit == 0)
       fail($sformatf("ports stuck: %0d row beats, %0d ratio beats, %0d tile requests, %0d sum beats, %0d responses left",
                      row_queue.size(), ratio_queue.size(), tile_queue.size(), sum_expected.size(), tile_expected.size()));
+  endtask
+
+  task automatic wait_tile(int limit, string message);
+    while ((tile_queue.size() || tile_expected.size()) && limit > 0) begin
+      @(negedge clk);
+      limit--;
+    end
+    if (limit == 0) fail(message);
   endtask
 
   task automatic wait_quiet();
@@ -990,15 +1005,22 @@ module projector_tb;
     for (int gap = 0; gap < 24; gap++) drain_words('{30 + gap, 70 + gap});
     wait_ports();
 
-    // a long starvation holds a ready back row and counts stall cycles
+    // A long starvation holds a ready back row and counts stall cycles. ROWS must not count
+    // the row, and a drain of its word passes it, since the row cannot issue.
     reg_read(STALLS, stalls_before);
-    random_ratios(ratios);
-    ratio_hold = 1;
-    void'(send_row(random_row(1, 5, '{12, 13}), ratios));
-    wait_cycles(200);
-    reg_read(ROWS, data);
-    if (data !== rows_expected - 1) fail($sformatf("ROWS %0d counts a back row that waits for its ratios", data));
-    ratio_hold = 0;
+    begin
+      row_t starved = random_row(1, 5, '{12, 13});
+      random_ratios(ratios);
+      ratio_hold = 1;
+      header = send_row(starved, ratios, 0);
+      wait_cycles(200);
+      reg_read(ROWS, data);
+      if (data !== rows_expected) fail($sformatf("ROWS %0d counts a back row that waits for its ratios", data));
+      drain_words('{12});
+      wait_tile(200, "a drain was held by a back row that waits for its ratios");
+      ratio_hold = 0;
+      apply_row(starved, ratios);
+    end
     wait_quiet();
     reg_read(STALLS, data);
     if (data - stalls_before < 100) fail($sformatf("STALLS rose by %0d over a 200-cycle ratio starvation", data - stalls_before));
@@ -1112,6 +1134,8 @@ module projector_tb;
     for (int i = 0; i < 14; i++) void'(send_row(random_row(0, 10, '{$urandom_range(111)}), no_ratios));
     wait_cycles(400);
     if (sum_valid !== 1'b1) fail("no sum beat waiting under back-pressure");
+    drain_words('{$urandom_range(111)});
+    wait_tile(400, "a drain was held by forward rows that wait for a free sum set");
     sum_block = 0;
     wait_ports();
     tile_rsp_block = 1;
@@ -1120,6 +1144,27 @@ module projector_tb;
     if (tile_rsp_valid !== 1'b1) fail("no tile response waiting under back-pressure");
     tile_rsp_block = 0;
     wait_ports();
+
+    // Reads beyond the room for their responses stay pending and hold a back row sent
+    // after them. The reads clear the word before the row adds to it.
+    begin
+      int word = $urandom_range(111);
+      row_t held = random_row(1, 8, '{word});
+      tile_rsp_block = 1;
+      drain_words('{word});
+      tile_read(10'h200 | 10'(word ^ 1));
+      tile_read(10'h200 | 10'(word ^ 2));
+      while (tile_queue.size()) @(negedge clk);
+      random_ratios(ratios);
+      void'(send_row(held, ratios));
+      wait_cycles(200);
+      reg_read(ROWS, data);
+      if (data !== rows_expected - 1) fail($sformatf("ROWS %0d: a back row ran past tile reads with no room for their responses", data));
+      tile_rsp_block = 0;
+      wait_quiet();
+      drain_words('{word});
+      wait_ports();
+    end
 
     // rows of 1 and 256 entries, every mask, with both ports stalling at random
     sum_stall_percent = 40;
@@ -1210,6 +1255,51 @@ module projector_tb;
     wait_quiet();
     drain_words('{29, 5, 61});
     wait_ports();
+
+    // A map write and two tile writes wait for the same row boundary. A read-only write and
+    // a STATUS read answer while the map write waits, and the rows sent once it is in force
+    // see all three. Word 2 is diagonal and mid-plane, so its combine follows the map.
+    begin
+      row_t open_row = random_row(0, 60, '{7, 47, 67});
+      header = send_row(open_row, no_ratios);
+      while (row_serial < header + 3) @(negedge clk);
+      row_hold = 1;
+      wait_cycles(30);
+      reg_write(MID_MAP0, model.mid_map[31:0] ^ 32'h0000_0004);
+      tile_write(10'h001, {$urandom, $urandom, $urandom, $urandom});
+      tile_write(10'h202, {$urandom, $urandom, $urandom, $urandom} & {4{32'h0FFF_FFFF}});
+      wait_cycles(40);
+      reg_write(ROWS, 32'hFFFF_FFFF);
+      reg_read(STATUS, data);
+      if (data[1] !== 1'b1) fail("STATUS.update_pending clear while a map write waits for an open row");
+      row_hold = 0;
+      wait_applied();
+      random_ratios(ratios);
+      void'(send_row(random_row(1, 12, '{2}), ratios));
+      void'(send_row(random_row(0, 12, '{2}), no_ratios));
+      wait_quiet();
+      drain_words('{2});
+      wait_ports();
+      model.geometric_maps();
+      write_maps();
+      wait_applied();
+    end
+
+    // Reads and writes of a few beats in a random mix with random gaps, so that a read, its
+    // clear and a later write of one beat meet at every spacing
+    begin
+      logic [9:0] beats[5] = '{10'h205, 10'h206, 10'h285, 10'h012, 10'h013};
+      tile_gap_percent = 40;
+      tile_rsp_stall_percent = 20;
+      for (int i = 0; i < 300; i++) begin
+        logic [9:0] addr = beats[$urandom_range(4)];
+        if ($urandom_range(2) == 0) tile_write(addr, {$urandom, $urandom, $urandom, $urandom} & {4{32'h0FFF_FFFF}});
+        else tile_read(addr);
+      end
+      wait_ports();
+      tile_gap_percent = 0;
+      tile_rsp_stall_percent = 0;
+    end
 
     // AHB-Lite errors and ignored writes
     foreach (unmapped[i]) begin
