@@ -442,7 +442,11 @@ core at 1.25:1                  about 175 x 140 um
 ==============================  =============================
 
 Standard cells then fill about 39% of the area left beside the macros. The
-core will be recomputed from the cell count of the first synthesis.
+plan's estimate sized this table only. The flow sizes the core from the
+synthesized area at 48% and 1.25:1, so the frozen RTL's 38,883 cells
+(9,907.6 um2 with the macros) give a core of 162.0 x 129.6 um and a die of
+166.3 x 133.9 um (22,274 um2). The specification bounds the die area to
+22,050 to 22,500 um2.
 
 Macro placement
 ~~~~~~~~~~~~~~~
