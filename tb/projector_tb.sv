@@ -1145,21 +1145,28 @@ module projector_tb;
     tile_rsp_block = 0;
     wait_ports();
 
-    // Reads beyond the room for their responses stay pending and hold a back row sent
-    // after them. The reads clear the word before the row adds to it.
+    // Reads whose responses the host does not take fill the tile port, and a back row sent
+    // behind them waits until the host takes responses again.
     begin
       int word = $urandom_range(111);
       row_t held = random_row(1, 8, '{word});
-      tile_rsp_block = 1;
       drain_words('{word});
-      tile_read(10'h200 | 10'(word ^ 1));
-      tile_read(10'h200 | 10'(word ^ 2));
-      while (tile_queue.size()) @(negedge clk);
+      wait_ports();
+      tile_rsp_block = 1;
+      for (int i = 1; i < 64 && tile_queue.size() == 0; i++) begin
+        int waited = 0;
+        tile_read(10'h280 | 10'((word + i) % 128));
+        while (tile_queue.size() && waited < 50) begin
+          @(negedge clk);
+          waited++;
+        end
+      end
+      if (tile_queue.size() == 0) fail("the tile port took 63 reads with no response taken");
       random_ratios(ratios);
       void'(send_row(held, ratios));
       wait_cycles(200);
       reg_read(ROWS, data);
-      if (data !== rows_expected - 1) fail($sformatf("ROWS %0d: a back row ran past tile reads with no room for their responses", data));
+      if (data !== rows_expected - 1) fail($sformatf("ROWS %0d: a back row ran past tile reads that wait for their responses", data));
       tile_rsp_block = 0;
       wait_quiet();
       drain_words('{word});
