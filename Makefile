@@ -23,6 +23,7 @@ all: synth
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
