@@ -281,8 +281,8 @@ A request needs the banks, and the banks belong to the pipeline while rows are
 in flight. Issue therefore stops at the next row boundary while a request is
 pending, and the request is served once the pipeline is empty. Rows resume when
 no request is pending. A stream of tile requests can hold rows for as long as
-it lasts, and a read that cannot be answered because ``tile_rsp_ready`` is low
-stays pending and holds them too.
+it lasts. Responses that the host does not take fill the response queue, after
+which a read stays pending and holds rows too.
 
 AHB-Lite
 --------
@@ -435,6 +435,9 @@ Where requests meet
      - Applied between rows, on an empty pipeline. A row uses one map from its
        first entry to its last. Rows sent before ``STATUS.update_pending``
        reads 0 may run with the old or the new value (order free).
+   * - core-register write and tile request pending at one row boundary
+     - Both are served before the next row issues its first entry. Neither
+       changes what the other uses, so their order is free.
    * - ratio sets and back rows
      - Matched by order, whatever the timing of the two ports.
    * - core-register read after a write
