@@ -78,7 +78,8 @@ Back rows answer on no port, so the bench follows the host rule: it polls
 ``ROWS`` until every row has been counted before it drains, and polls
 ``STATUS.update_pending`` after map writes before it sends rows that depend on
 them. ``ROWS`` and ``ENTRIES`` are compared with the number of rows and entries
-sent.
+sent, and every ``ROWS`` poll must lie between the previous poll and the
+number of rows sent.
 
 Runs
 ----
@@ -122,22 +123,31 @@ Runs
        including doubly aliased ones). R2: back rows sharing a word across the
        boundary, with the second row's ratios held for 0 to 23 cycles, and a
        200-cycle starvation that must raise ``STALLS``, which must not move
-       while idle. R3: five fixed patterns of long and short rows, each of
-       which must issue with no bubble, and 40 rows in runs of up to eight
-       short rows of both passes. R4: a tile request and a header in one cycle
+       while idle. During the starvation ``ROWS`` must not count the waiting
+       row, and a drain of its word must pass it. R3: five fixed patterns of
+       long and short rows, each of which must issue with no bubble, and 40
+       rows in runs of up to eight short rows of both passes. R4: a tile request and a header in one cycle
        at idle, for both passes (the tile goes first), and a tile write or
        drain during a 120-entry row, served at the next row boundary.
      - R1, R2, R3, R4
    * - ``+test=limits``
-     - 400 cycles of back-pressure on the sum port and on the tile response
-       port. Rows of 1, 255 and 256 entries, a 256-entry row of short codes,
-       masks of all zeros, all ones and random, with random stalls on every
-       port. Saturation on plain and aliased words, including a sum that ends
+     - 400 cycles of back-pressure on the sum port, with a drain that must be
+       served while forward rows wait for a free sum set, and on the tile
+       response port. Reads added with responses held until the tile port
+       stops taking them, then a back row that must not run (``ROWS``) until
+       responses are taken again. Rows of 1, 255 and 256 entries, a 256-entry
+       row of short codes, masks of all zeros, all ones and random, with
+       random stalls on every port. Saturation on plain and aliased words, including a sum that ends
        at exactly 2^32 - 1. Diagonal, mid-plane and doubly aliased words with
        geometric maps, then with map bits on other words. A correction beat
        read twice in a row (the second read returns zero), and a write then
        read of one beat. A map write while a 256-entry row runs, with
-       ``update_pending`` set until the row ends. ERROR for unmapped addresses
+       ``update_pending`` set until the row ends. A map write and two tile
+       writes that wait for one row boundary, with a read-only write and a
+       STATUS read that must complete while the row is held, then rows on a
+       doubly aliased word that must see all three. 300 reads and writes of
+       five beats (three correction, two image) with random request gaps
+       and response stalls. ERROR for unmapped addresses
        and every wrong size, RO writes and writes without ``ahb_hsel``
        ignored, the unmapped tile range, and no issue with the enable clear.
      - M1, M3, M6, M8
@@ -165,10 +175,103 @@ The second review's cases:
    handshake is still running at the reset is applied once. A write still in
    its wait states at the reset may land or not, and the bench takes the
    readback as the outcome. A back row over the touched words checks that the
-   readback is the map in force.
+   readback is the map in force. A CTRL read is then cut by an
+   ``ahb_hresetn`` of one and of two ``hclk`` cycles, sampled first at each
+   of the six ``hclk`` edges that follow the raising of its request, and a
+   read of ``MID_MAP0`` in the first cycle after each release must return
+   ``MID_MAP0``. Last, ``ahb_hresetn``
+   is pulsed while a map write waits for an open row. STATUS read in the first
+   cycle after the release must still show ``update_pending``, a CTRL read
+   behind it must wait and return CTRL, and the write must be applied once the
+   row ends.
 4. ``rst_n`` alone clears CTRL, the maps and the counters. A back row with only
    the enable rewritten runs without alias combine, and after the maps are
    rewritten, with it.
+
+Where requests meet
+-------------------
+
+Every case in which two requests or events meet on one beat, word, bank, port
+or register has its outcome in the interface description, in the section
+named below. All but one have a run that checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - meeting
+     - outcome in
+     - checked by
+   * - tile request taken while rows are accepted or issuing
+     - Where requests meet
+     - ``hazards`` (R4 during a 120-entry row), ``review`` (case 1)
+   * - tile request and row header taken at one edge by an idle engine
+     - Where requests meet
+     - ``hazards`` (R4 at idle, both passes)
+   * - tile request and a back row accepted but waiting for its ratio set
+     - Where requests meet (accepted rows are passed)
+     - ``hazards`` (drain during the starvation)
+   * - tile request and forward rows waiting for a free sum set
+     - Where requests meet (accepted rows are passed)
+     - ``limits`` (drain under sum back-pressure)
+   * - tile reads whose responses are not taken, and a row sent behind them
+     - Cycle behaviour
+     - ``limits`` (row held while the port is full)
+   * - two tile requests on one beat, at any spacing (read after write, a
+       second read while the first read's clear is in flight, write after
+       read)
+     - Cycle behaviour, Where requests meet
+     - ``limits`` (reads twice in a row, write then read, random mix with
+       gaps)
+   * - back entries on one correction word, within a row or across rows
+       (read-modify-write and same-word forward)
+     - Where requests meet
+     - ``hazards`` (R1, R2), ``workload``, ``random``
+   * - forward and back rows on one word
+     - Where requests meet
+     - ``hazards`` (R1)
+   * - replicas of one entry on aliased slots
+     - Where requests meet
+     - ``workload``, ``limits``, ``review`` (cases 2 and 4)
+   * - map or ``CTRL`` write with rows in flight
+     - Where requests meet
+     - ``limits``, ``review`` (case 2)
+   * - core-register write and tile request pending at one row boundary
+     - Where requests meet
+     - ``limits``
+   * - ratio sets and back rows
+     - Where requests meet
+     - every run with back rows, ``hazards`` (R2)
+   * - core-register read after a write to the same register
+     - Where requests meet, Transfers
+     - ``resets`` (``DIAG_MAP3`` after the AHB-Lite reset)
+   * - core-register access while another is outstanding
+     - Transfers
+     - ``review`` (cases 2 and 3)
+   * - STATUS read or read-only write while a core access is outstanding
+     - Transfers
+     - ``review`` (case 2), ``limits``
+   * - counter read while the counter moves
+     - Counters
+     - every ``ROWS`` poll
+   * - ``rst_n`` while an AHB-Lite access waits for the core
+     - Resets
+     - ``resets`` (three cases)
+   * - ``ahb_hresetn`` while a core read is outstanding, and the next access
+     - Resets
+     - ``resets``, ``review`` (case 3)
+   * - ``ahb_hresetn`` while a core write is pending
+     - Resets
+     - ``review`` (case 3)
+   * - ``rst_n`` during a row
+     - Resets
+     - ``resets``
+   * - ``rst_n`` during a tile write
+     - Resets
+     - none (see Not checked)
+   * - a beat or transfer in the first cycle after each reset
+     - Resets
+     - ``resets``, ``review`` (case 3)
 
 Workload
 --------
@@ -269,6 +372,15 @@ Figures from ``signoff run signoff/projector.toml --only design,bench,coverage``
 on the RTL with five beats of row read-ahead and five line-sum sets. Verilator
 and the four-state simulator agree on every run. The seven runs take 0.67 s
 of wall time together in Verilator.
+
+The checks added for the planted faults and the meeting cases (the ``ROWS``
+poll rule, the drains and held rows in ``hazards`` and ``limits``, and the
+AHB-Lite reset cases of ``review``) were run afterwards with
+``signoff run signoff/projector.toml --only bench`` on commit 377c9ce, where
+all seven runs passed (0.47 s of simulation), and with ``make sim`` in the
+four-state simulator, where ``hazards``, ``limits``, ``review`` and ``resets``
+also passed under simulator seeds 2 to 7. Coverage and mutants were not run
+again on that bench.
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +527,80 @@ unknown after reset, and every beat, response and register read that the
 bench compares matched the model, as on the RTL. The cells have no delay here,
 so this checks function and not timing.
 
+Planted faults
+~~~~~~~~~~~~~~
+
+``signoff run signoff/projector.toml --only faults`` plants each fault of the
+configuration in a copy of the project and its build. The design's own
+hazards are patches in ``tests/faults/``, each of which must fail the bench
+run named. The project's own checks are run as make runs them, on a copy in
+which one input or built file is damaged, and must print the line given. Each
+built prerequisite is given to make with ``-o``, so that a script newer than a
+database never starts the layout flow in the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - fault
+     - what it breaks
+     - caught by
+   * - ``forward_without_compare``
+     - the word compare of the same-word forward (R2)
+     - ``hazards``, and every other run
+   * - ``alias_combine_one_slot``
+     - the diagonal combine of the reflected slot
+     - ``limits``, and every other run
+   * - ``tile_request_no_issue_stop``
+     - the issue stop for a pending tile request (R4, M7)
+     - ``hazards`` (R4 during a row)
+   * - ``rows_at_acceptance``
+     - ``ROWS`` counts a back row when its header is taken (S1)
+     - ``hazards``, ``resets`` and ``limits``
+   * - ``map_write_no_wait``
+     - the wait states of a core write behind another (S2)
+     - ``review``, and every other run
+   * - ``request_cleared_by_bus_reset``
+     - the request flop is cleared by ``ahb_hresetn`` (S3)
+     - ``review`` (pending map write at the AHB-Lite reset)
+   * - ``floorplan_bank_turned``
+     - correction bank 2 turned to R0 in the placed DEF
+     - floorplan check
+   * - ``gds_upper_metal``
+     - an M8 strap drawn into the GDS
+     - GDS layer check
+   * - ``scan_chain_broken``
+     - chain 5 takes its scan input from chain 6
+     - scan shift simulation
+   * - ``reset_dropped``
+     - the reset of ``sum_valid`` removed from the RTL
+     - four-state reset check
+   * - ``slvt_forced``
+     - simple gates of the routed netlist moved to SLVT
+     - SLVT share check
+   * - ``clock_tree_missing``
+     - the placed database in place of the clock-tree one
+     - clock insertion and skew check
+   * - ``grid_stripped``
+     - the supply nets removed from the routed DEF
+     - grid track check
+
+All 13 were caught in 174 s of wall time, on the RTL of commit 377c9ce and
+the routed layout then in the build folder. Before the review run's case of an
+AHB-Lite reset with a map write pending, no bench run failed on
+``request_cleared_by_bus_reset``. Before the ``ROWS`` read during the ratio
+starvation, only ``resets`` failed on ``rows_at_acceptance``.
+
+``tests/faults/gate_enable_not_forced.patch`` leaves the scatter-add clock
+gate unforced during core reset (R6). It is not in the configuration, because
+no check can catch it. No register behind any clock gate of the RTL has a
+reset, and each is loaded before it is read, so the forced enable changes no
+output. The four-state reset check passed with the enable of each of the six
+kinds of gate unforced in turn (lanes, scatter-add, line-sum sets, ratio
+slots, ratio vector and tile port), and the seven bench runs passed with the
+scatter-add gate unforced. The forced enable matters again only if a register
+with a reset is placed behind a gate.
+
 Not checked
 -----------
 
@@ -424,7 +610,10 @@ Not checked
 * ``STALLS`` is only checked to rise over a starvation and to hold while idle.
   Its exact count depends on when the decompressor offers an entry.
 * The order of a tile request that arrives while an accepted row waits for its
-  first issue is taken as either outcome, as the interface allows.
+  first issue is taken as either outcome, as the interface allows, except
+  where the row cannot issue for lack of its ratio set.
+* ``rst_n`` during a tile write, whose beat the interface leaves partly
+  written. The bench resets the core only during a row.
 * A map write cut in its wait states by ``ahb_hresetn`` is accepted applied or
   not, and only its readback and its effect on rows are compared.
 * A reset of the core shorter than four ``hclk`` periods, and X on inputs, which
