@@ -38,6 +38,80 @@ driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF. The SDC
 views keep the constraints as written, with ``BUFx2_ASAP7_75t_R`` on the clock
 ports too.
 
+Each SDC view is the mode's constraint file with the common constraints
+written in, so it lists the clocks, the case analysis of the mode, the
+derates, the exceptions with their reasons and the port budgets by interface.
+The budgets count from the mean clock arrival at the block's registers. In the
+view that reference is the clock pin of one register, the one nearest the mean
+arrival at SS and FF on the routed layout, so the view reads without the
+sign-off tools. Sign-off picks its register at each corner, which can move a
+port's slack by a few tenths of a picosecond.
+
+The first line of each kept view is written by ``make views`` and names the
+last commit that changed the sources of the layout and views (RTL,
+constraints, synthesis script, stack reduction and layout scripts), not the
+commit checked out, so a later commit that leaves those sources alone leaves
+the views unchanged. With uncommitted changes in them the line says so, and a
+shallow clone, which lacks the history, names no commit. The line stands in
+place of the layout tool's own stamp. After a new layout, ``make views`` is run
+and ``views/`` is updated in a commit of its own. Sign-off's ``rebuilt`` check
+compares the LEF and SDC views as text, header included, and the Liberty views
+by their figures (within 1%), ignoring comments.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views-timing`` times every port at SS, TT and FF twice, one corner
+a session: flat on the routed netlist and SPEF, and through that corner's
+Liberty view in a wrapper. Both read the functional constraints with the same
+driver and load, no driving cell on the clocks, propagated clocks, the same
+derates, port delays of 0 and no uncertainty, so each port's slack gives its
+setup and hold requirement or its clock-to-output directly. The check fails on
+a check that one side has and the other lacks, on a view that is more than
+2 ps optimistic, or on one that is pessimistic by more than 1% of the port
+clock's period (9.5 ps on ``clk``, 28.6 ps on ``hclk``).
+
+Both sides share libraries, parasitics, driver and derates, so what is left is
+the view's own error: tables rounded to 0.01 ps, interpolation between their
+slew points, and the driver's delay into a lumped pin capacitance rather than
+the routed port net, where the whole driver delay is about 3 ps. Optimism hides
+a miss at the chip, so it is held to 2 ps, a quarter of the 8 ps hold
+uncertainty. Pessimism hides no miss and only costs the chip time on the port
+path.
+
+``rst_n`` has no port delay, only a bound that ignores clock latency, which no
+Liberty check arc can carry, so it is not compared. ``ahb_htrans[0]`` is not
+read and has no arc on either side. The views of commit f1d4f9c2c0e6 gave
+these worst differences (model less flat, in the pessimistic and the
+optimistic direction, in ps):
+
+========  ===========  ===========  ===========
+group     SS           TT           FF
+========  ===========  ===========  ===========
+row_*     0.2 / 0.1    0.2 / 0.0    0.1 / 0.1
+ratio_*   0.5 / 0.3    0.7 / 0.2    0.2 / 0.2
+sum_*     6.0 / 0.1    3.8 / 0.0    2.9 / 0.0
+tile_*    2.4 / 0.2    4.0 / 0.1    2.6 / 0.1
+ahb_*     15.7 / 0.0   10.8 / 0.0   7.8 / 0.0
+scan      0.7 / 0.3    0.4 / 0.1    0.4 / 0.1
+========  ===========  ===========  ===========
+
+The AHB-Lite inputs are about 6 ps pessimistic in both setup and hold at SS,
+and up to 15.7 ps in hold on ``ahb_hwdata``. The cause was not found. The
+single setup arc of ``sum_ready`` is 6 ps pessimistic. Clock-to-output at FF is
+about 55% of SS, as expected of views written one corner a session. The clock
+tree delays of ``clk`` and ``hclk`` in the views are not compared.
+
+``make check-views-lef`` reads the built LEF, ``build/views/projector.lef``, with
+the seven-layer technology LEF and the cell and bank LEFs. It checks the
+edge, layer and count of each pin group of the pin table, ``clk`` and
+``rst_n`` in the west quarter of the south edge, ``VDD`` and ``VSS`` on M7 only,
+obstructions on M1 to M7, no layer above M7 and a size equal to the die.
+
+Each check has a bad case that must fail: ``check-views-timing-bad`` drops the
+hold arc of ``row_valid`` and loosens the setup arc of ``ratio_valid`` by 25 ps
+at SS, and ``check-views-lef-bad`` moves ``row_valid`` to the east edge.
+
 Pins and port budgets
 ---------------------
 
