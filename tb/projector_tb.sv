@@ -557,6 +557,12 @@ module projector_tb;
     model.tile_write(addr, data);
   endfunction
 
+  function automatic void forget_beat(logic [9:0] addr);
+    for (int half = 0; half < 2; half++)
+      if (addr[9]) model.correction_known[2 * addr[8:7] + half][addr[6:0]] = 0;
+      else model.image_known[addr[7:6]][2 * addr[5:0] + half] = 0;
+  endfunction
+
   function automatic void tile_read(logic [9:0] addr);
     bit known;
     logic [127:0] data = model.tile_read(addr, known);
@@ -851,6 +857,29 @@ module projector_tb;
     // core reset while an AHB-Lite access waits: a write behind a pending write, a read
     // behind a pending write, and a read waiting for its acknowledge
     for (int kind = 0; kind < 3; kind++) reset_during_access(kind);
+
+    // Core reset in a stream of tile writes. The beats being written may be left partly
+    // written, and every other beat must keep its contents. Writes give no response, so
+    // a read closes the rewrite to show that it has been served before the next reset.
+    begin
+      logic [9:0] written[$];
+      for (int i = 0; i < 48; i++) begin
+        logic [9:0] addr = i % 2 ? 10'h200 | 10'($urandom_range(511)) : 10'($urandom_range(255));
+        written.push_back(addr);
+        tile_write(addr, {$urandom, $urandom, $urandom, $urandom} & {4{32'h0FFF_FFFF}});
+      end
+      while (tile_queue.size() > 30) @(negedge clk);
+      core_reset(20);
+      foreach (written[i]) forget_beat(written[i]);
+      wait_core_running();
+      restore_after_reset();
+      for (int a = 0; a < 256; a++) tile_read(10'(a));
+      drain_all();
+      foreach (written[i])
+        if (written[i][9] == 1'b0) tile_write(written[i], {$urandom, $urandom, $urandom, $urandom});
+      tile_read(10'h000);
+      wait_ports();
+    end
 
     // scan_mode hands rst_n to both domains without the synchronizers, so STATUS sampled
     // at the first hclk edge after the release already shows the core out of reset
