@@ -113,7 +113,9 @@ Runs
        behind such a write, and a read waiting for its acknowledge. The
        waiting access must end with ERROR, and a STATUS read at the fourth
        ``hclk`` edge after the release must return 0, so the held write was
-       dropped. Last, a core reset with ``scan_mode`` high, released just
+       dropped. Then ``rst_n`` in a stream of 48 image and correction writes,
+       after which every beat outside the stream must read back unchanged.
+       Last, a core reset with ``scan_mode`` high, released just
        after an ``hclk`` edge. STATUS read at the next edge must show the
        core out of reset, and the readies must rise by the second ``clk``
        edge, because ``scan_mode`` bypasses both reset synchronizers.
@@ -193,7 +195,7 @@ Where requests meet
 
 Every case in which two requests or events meet on one beat, word, bank, port
 or register has its outcome in the interface description, in the section
-named below. All but one have a run that checks them.
+named below, and a run that checks it.
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +268,9 @@ named below. All but one have a run that checks them.
    * - ``rst_n`` during a row
      - Resets
      - ``resets``
-   * - ``rst_n`` during a tile write
+   * - ``rst_n`` during a stream of tile writes
      - Resets
-     - none (see Not checked)
+     - ``resets``
    * - a beat or transfer in the first cycle after each reset
      - Resets
      - ``resets``, ``review`` (case 3)
@@ -375,11 +377,11 @@ of wall time together in Verilator.
 
 The checks added for the planted faults and the meeting cases (the ``ROWS``
 poll rule, the drains and held rows in ``hazards`` and ``limits``, and the
-AHB-Lite reset cases of ``review``) were run afterwards with
-``signoff run signoff/projector.toml --only bench`` on commit 377c9ce, where
-all seven runs passed (0.47 s of simulation), and with ``make sim`` in the
-four-state simulator, where ``hazards``, ``limits``, ``review`` and ``resets``
-also passed under simulator seeds 2 to 7. Coverage and mutants were not run
+AHB-Lite reset cases of ``review``, the tile-write stream cut in ``resets``)
+were run afterwards with ``signoff run signoff/projector.toml --only bench``,
+where all seven runs passed (0.39 s of simulation), and in the four-state
+simulator, where they passed under simulator seeds 1 to 16 (``resets``), 2 to
+16 (``hazards``, ``limits``, ``review``) and 8 to 16 (``workload``). Coverage and mutants were not run
 again on that bench.
 
 .. list-table::
@@ -588,9 +590,9 @@ database never starts the layout flow in the copy.
 All 13 were caught in 174 s of wall time, on the bench of commit 377c9ce and
 the routed layout then in the build folder. A second run, with the build
 folder padded past 3 GB so that the copies carry only the large built files
-that each fault lists under ``needs``, caught all 13 in 158 s. Before the review run's case of an
-AHB-Lite reset with a map write pending, no bench run failed on
-``request_cleared_by_bus_reset``. Before the ``ROWS`` read during the ratio
+that each fault lists under ``needs``, caught all 13 in 158 s. Before the
+review run's case of an AHB-Lite reset with a map write pending, no bench run
+failed on ``request_cleared_by_bus_reset``. Before the ``ROWS`` read during the ratio
 starvation, only ``resets`` failed on ``rows_at_acceptance``.
 
 ``tests/faults/gate_enable_not_forced.patch`` leaves the scatter-add clock
@@ -614,8 +616,8 @@ Not checked
 * The order of a tile request that arrives while an accepted row waits for its
   first issue is taken as either outcome, as the interface allows, except
   where the row cannot issue for lack of its ratio set.
-* ``rst_n`` during a tile write, whose beat the interface leaves partly
-  written. The bench resets the core only during a row.
+* The contents of a beat whose tile write is cut by ``rst_n``, which the
+  interface leaves open. Only the beats outside the cut stream are compared.
 * A map write cut in its wait states by ``ahb_hresetn`` is accepted applied or
   not, and only its readback and its effect on rows are compared.
 * A reset of the core shorter than four ``hclk`` periods, and X on inputs, which
