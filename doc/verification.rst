@@ -587,10 +587,11 @@ database never starts the layout flow in the copy.
      - the supply nets removed from the routed DEF
      - grid track check
 
-All 13 were caught in 174 s of wall time, on the bench of commit 377c9ce and
-the routed layout then in the build folder. A second run, with the build
-folder padded past 3 GB so that the copies carry only the large built files
-that each fault lists under ``needs``, caught all 13 in 158 s. Before the
+All 13 were caught in 177 s of wall time, on the bench of commit 6e60fd9 and
+the routed layout then in the build folder. An earlier run on the bench of
+commit 377c9ce, with the build folder padded past 3 GB so that the copies
+carry only the large built files that each fault lists under ``needs``,
+caught all 13 in 158 s. Before the
 review run's case of an AHB-Lite reset with a map write pending, no bench run
 failed on ``request_cleared_by_bus_reset``. Before the ``ROWS`` read during the ratio
 starvation, only ``resets`` failed on ``rows_at_acceptance``.
