@@ -82,7 +82,9 @@ run need a layout that does not exist yet.
        handshake flops are never gated.
      - bench run with ``rst_n`` alone in the middle of a back row, then a
        drain and a back row, the netlist simulation from random start states,
-       and the four-state reset simulation
+       and the four-state reset simulation. No register behind a gate has a
+       reset, so a gate left unforced in reset changes no output and no
+       check can see it (verification plan, planted faults)
    * - R7
      - The plan turned the correction banks by 90 degrees. Their M4 supply
        stripes then ran parallel to the M5 straps, so a bank met most straps

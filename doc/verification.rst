@@ -586,9 +586,16 @@ database never starts the layout flow in the copy.
    * - ``grid_stripped``
      - the supply nets removed from the routed DEF
      - grid track check
+   * - ``feed_strap_moved``
+     - one VDD strap moved by 0.54 um in the floorplan DEF
+     - feed points check
+   * - ``view_pin_moved``
+     - ``row_valid`` moved to the east edge of the block LEF
+     - LEF read-back check
 
-All 13 were caught in 177 s of wall time, on the bench of commit 6e60fd9 and
-the routed layout then in the build folder. An earlier run on the bench of
+The first 13 were caught in 177 s of wall time, on the bench of commit 6e60fd9 and
+the routed layout then in the build folder. All 15 were caught in 170 s by
+``signoff run --only faults`` on the layout of commit 598a203. An earlier run on the bench of
 commit 377c9ce, with the build folder padded past 3 GB so that the copies
 carry only the large built files that each fault lists under ``needs``,
 caught all 13 in 158 s. Before the
