@@ -381,8 +381,10 @@ AHB-Lite reset cases of ``review``, the tile-write stream cut in ``resets``)
 were run afterwards with ``signoff run signoff/projector.toml --only bench``,
 where all seven runs passed (0.39 s of simulation), and in the four-state
 simulator, where they passed under simulator seeds 1 to 16 (``resets``), 2 to
-16 (``hazards``, ``limits``, ``review``) and 8 to 16 (``workload``). Coverage and mutants were not run
-again on that bench.
+16 (``hazards``, ``limits``, ``review``) and 8 to 16 (``workload``). Whole
+sign-off run 5 (commit 9708b57) then ran coverage and mutants on that bench,
+with 99.4% of lines and 99.3% of branches covered, and 30 of 30 and 18 of 20
+mutants caught on the default draw (survivors 104 and 109, as below).
 
 .. list-table::
    :header-rows: 1

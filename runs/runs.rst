@@ -88,3 +88,12 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 8,050 um2 without macros
      - signoff_full2.rst
+   * - hold repair keeps 20 ps of setup
+     - GDS, whole sign-off, pass
+     - +28.4 ps (sign-off)
+     - 0
+     - +15.3 ps (sign-off)
+     - 0
+     - 0
+     - 8,035 um2 without macros
+     - port_margins.rst, signoff_full3.rst

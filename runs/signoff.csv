@@ -2,16 +2,16 @@ name,figure,value
 projector,bench_back_entries_per_cycle,1
 projector,bench_forward_entries_per_cycle,1
 projector,bench_row_to_sum_latency,12
-projector,cell_area_um2,8049.59
+projector,cell_area_um2,8035.17
 projector,core_area_um2,20995.2
 projector,die_area_um2,22273.6
 projector,excepted_endpoints,2614
 projector,exceptions,10
-projector,hold_slack_ns,0.01625
+projector,hold_slack_ns,0.015327
 projector,max_delays_ns,10.952
 projector,period_ns,0.952
-projector,power_mw,141.562
-projector,setup_slack_ns,0.015677
+projector,power_mw,141.551
+projector,setup_slack_ns,0.028446
 projector,synth_cells,38871
 projector,timed_endpoints,46502
-projector,wire_length_um,447561
+projector,wire_length_um,447095
