@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one layout pass. Setup is the worst slack at SS in func, hold
-the worst at FF. The records beside this file give the cause and fix.
+the worst at FF. The run records named in the last column give the cause and fix.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 0
      - 11,152 um2
-     - trial_netlist.rst
+     - Trial netlist through routing
    * - clock run 1 (own H-tree)
      - route
      - +20.9 ps
@@ -33,7 +33,7 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 0
      -
-     - clock_tree.rst
+     - Clock tree and first clean route
    * - clock run 2
      - route
      - +12.9 ps
@@ -42,7 +42,7 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 0
      - 11,657 um2
-     - clock_tree.rst
+     - Clock tree and first clean route
    * - clock run 3
      - route
      - +33.6 ps
@@ -51,7 +51,7 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 0
      - 11,663 um2
-     - clock_tree.rst
+     - Clock tree and first clean route
    * - clock run 4
      - GDS, whole sign-off
      - +34.8 ps (sign-off)
@@ -60,7 +60,7 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 0
      - 7,923 um2 without macros
-     - clock_tree.rst, signoff_full1.rst
+     - Clock tree and first clean route, First whole sign-off run
    * - grid run (M6 and M7 at 2.7 um)
      - GDS, whole sign-off
      - +11.2 ps (sign-off)
@@ -69,7 +69,7 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 0
      - 7,913 um2 without macros
-     - power_grid.rst, signoff_full2.rst
+     - Power grid for point feeds, Whole sign-off runs 2 to 4
    * - port nets held
      - GDS, whole sign-off, pass
      - +53.4 ps (sign-off)
@@ -78,7 +78,7 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 0
      - 7,887 um2 without macros
-     - signoff_full2.rst
+     - Whole sign-off runs 2 to 4
    * - hold margin 20 ps
      - GDS, whole sign-off, pass
      - +15.7 ps (sign-off)
@@ -87,7 +87,7 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 0
      - 8,050 um2 without macros
-     - signoff_full2.rst
+     - Whole sign-off runs 2 to 4
    * - hold repair keeps 20 ps of setup
      - GDS, whole sign-off, pass
      - +28.4 ps (sign-off)
@@ -96,4 +96,4 @@ the worst at FF. The records beside this file give the cause and fix.
      - 0
      - 0
      - 8,035 um2 without macros
-     - port_margins.rst, signoff_full3.rst
+     - Port margins, Whole sign-off run 5
