@@ -4,10 +4,12 @@ Integration notes
 The ``projector`` block is a flat hard block of 166.32 x 133.92 um on ASAP7,
 with metal layers M1 to M7 only. It runs ``clk`` at 952 ps and ``hclk`` at
 2857 ps and is signed off as a single level. Figures below come from whole
-sign-off run 4 on commit 97391cd (record Whole sign-off runs 2 to 4) unless a
-row names another source. Rows read from ``build/`` name the command that wrote
-them, and all of them come from the layout of run 4, whose DEF is the one that
-sign-off read. The tables are to be updated whenever the layout is rerun.
+sign-off run 5 on commit 9708b57 (record Whole sign-off run 5) unless a row
+names another source. Rows read from ``build/`` name the command that wrote
+them, and all of them come from the layout of run 5, whose DEF is the one that
+sign-off read. That layout was made with commit 598a203, in which hold repair
+keeps 20 ps of setup slack. The tables are to be updated whenever the layout
+is rerun.
 
 Hand-off views
 --------------
@@ -81,9 +83,10 @@ path.
 
 ``rst_n`` has no port delay, only a bound that ignores clock latency, which no
 Liberty check arc can carry, so it is not compared. ``ahb_htrans[0]`` is not
-read and has no arc on either side. The views of commit f1d4f9c2c0e6 gave
-these worst differences (model less flat, in the pessimistic and the
-optimistic direction, in ps):
+read and has no arc on either side. The views of commit f1d4f9c2c0e6, written
+from run 5's layout, gave these worst differences (model less flat, in the
+pessimistic and the optimistic direction, in ps), and the check gave the same
+again after run 5:
 
 ========  ===========  ===========  ===========
 group     SS           TT           FF
@@ -147,13 +150,12 @@ the block's port timing rerun.
 ============================  ========  ========  ========  ====================
 clock (port registers)        SS        TT        FF        skew at SS
 ============================  ========  ========  ========  ====================
-``clk`` (945)                 268.5 ps  205.9 ps  170.4 ps  12.3 ps
-``hclk`` (83)                 72.3 ps   52.8 ps   42.0 ps   0.7 ps
+``clk`` (945)                 268.4 ps  205.9 ps  170.4 ps  12.6 ps
+``hclk`` (83)                 72.9 ps   53.1 ps   42.3 ps   0.7 ps
 ============================  ========  ========  ========  ====================
 
-These are the port-skew items of sign-off's clock check in run 4
-(``build/signoff/projector/report.json``). The record gives only the 268 ps
-at SS.
+These are the port-skew items of sign-off's clock check in run 5
+(``build/signoff/projector/report.json``).
 
 Clock
 -----
@@ -180,39 +182,39 @@ budget gives that driver 31 ps at SS, which the Liberty views leave out.
      - FF
      - source
    * - ``clk`` latest arrival, with driver
-     - 301.0 ps
-     -
-     -
-     - ``make check-clock-tree-routed`` on run 4
+     - 301.1 ps
+     - 231.5 ps
+     - 192.1 ps
+     - ``make check-clock-tree-routed`` on run 5's layout and parasitics
    * - ``clk`` skew, spread of late arrivals
-     - 27.3 ps
-     -
-     -
-     - ``make check-clock-tree-routed`` on run 4
+     - 28.0 ps
+     - 22.1 ps
+     - 19.6 ps
+     - ``make check-clock-tree-routed`` on run 5's layout and parasitics
    * - ``clk`` latency (mean arrival), with driver
      - 268 ps
      -
      -
-     - sign-off run 4
+     - sign-off run 5
    * - ``clk`` skew
-     - 23.2 ps
+     - 24.2 ps
      -
      -
-     - sign-off run 4
+     - sign-off run 5
    * - ``clk`` clock-tree path in the Liberty view, min to max, no driver
-     - 233.5 to 270.0 ps
-     - 177.5 to 206.8 ps
-     - 145.2 to 170.8 ps
+     - 232.8 to 270.7 ps
+     - 177.7 to 206.8 ps
+     - 145.5 to 170.8 ps
      - ``build/views/projector_*.lib``
    * - ``hclk`` clock-tree path in the Liberty view, min to max, no driver
-     - 54.5 to 58.9 ps
+     - 54.5 to 59.0 ps
      - 42.6 to 46.5 ps
      - 35.5 to 39.0 ps
      - ``build/views/projector_*.lib``
 
 The Liberty rows are the rising-edge ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables of each view at 20 ps of input slew, written by
-``make views`` from run 4's routed database with its SPEF.
+``make views`` from the routed database of run 5's layout with its SPEF.
 
 Resets
 ------
@@ -285,9 +287,10 @@ chain     clock     length      output
 ========  ========  ==========  ==========
 
 The lengths come from ``build/pnr/scan_chains.txt``, which the flow's chain
-stitching writes after global placement (``make place``, run 4's layout). The
-scan shift simulation on run 4's routed netlist (``make check-scan-shift``)
-passed on every chain with these lengths and polarities.
+stitching writes after global placement (``make place``, run 5's layout). The
+scan shift simulation on the routed netlist of run 5's layout
+(``make check-scan-shift``) passed on every chain with these lengths and
+polarities.
 
 Power
 -----
@@ -307,16 +310,16 @@ VSS   2.835, 43.335, 83.835, 124.335, 162.135         6.96, 46.96, 86.96, 126.96
 ====  ==============================================  ================================
 
 =========================  ===================================================
-figure                     run 4
+figure                     run 5
 =========================  ===================================================
 power at TT, workload      141.6 mW, about 200 mA a rail at 0.7 V
-of which the twelve banks  122.6 mW (58.6 mW Liberty, 64 mW added estimates)
+of which the twelve banks  122.7 mW (58.7 mW Liberty, 64 mW added estimates)
 static drop, VDD           2.17% (15.2 mV), worst near x 13.3, y 129.9 um
 static drop, VSS           2.09% (14.6 mV), worst near x 13.3, y 130.1 um
 =========================  ===================================================
 
 The worst points lie near the north-west corner and come from sign-off's
-report of run 4 (``build/signoff/projector/report.json``). The bank power rests on typical-only views and the added
+report of run 5 (``build/signoff/projector/report.json``). The bank power rests on typical-only views and the added
 estimates, so the drop is an estimate too.
 
 The block's limit is 3% of the supply on each rail, counted from its feed
@@ -334,11 +337,11 @@ Routing over the block
 
 The chip must not route over the block on M5 to M7. The grid takes 14.3% of
 the M5 tracks and 47.2% and 47.4% of M6 and M7 (``make grid-tracks`` on
-run 4's layout). The block's own signals add 90.3 mm of wire on M5, 55.2 mm
-on M6 and 21.4 mm on M7 (sign-off's report of run 4). The LEF view obstructs
+run 5's layout). The block's own signals add 86.3 mm of wire on M5, 58.2 mm
+on M6 and 29.4 mm on M7 (sign-off's report of run 5). The LEF view obstructs
 M1 to M7 over the whole outline. The chip's stack also ends at M7, so chip
 nets go around the block. The GDS holds no shape on M8, M9, V7 or V8
-(``make check-gds-layers`` on run 4's layout).
+(``make check-gds-layers`` on run 5's layout).
 
 SRAM views
 ----------
@@ -354,13 +357,15 @@ every port is registered at the edge.
 Hold in flat timing
 -------------------
 
-The block is repaired with a 20 ps hold margin at FF. Sign-off run 4 then
-measured a worst hold slack of +16.3 ps at FF, and its report gives +29.1 ps
-at TT and +45.3 ps at SS. The worst path at FF starts at a chain input
-(``scan_in[6]`` into ``u_scatter_add``). When a block is timed flat at the
-top, hold inside it has been seen 4 to 6 ps worse than alone. Flat timing of
-the chip may therefore take up to 16.3 ps of the block's hold at FF before a
-path fails, and a loss of 4 to 6 ps leaves about 10 ps. A larger loss must be
+The block is repaired with a 20 ps hold margin at FF, and the repair keeps
+20 ps of setup slack. Sign-off run 5 then measured a worst hold slack of
+15.3 ps at FF, and its report gives 26.8 ps at TT and 42.7 ps at SS, with a
+worst setup slack of 28.4 ps at SS. The worst path at FF runs between two
+flops of one scan chain inside ``u_scatter_add``, from ``s7_add[407]`` to the
+scan input of ``s7_add[405]``. When a block is timed flat at the top, hold
+inside it has been seen 4 to 6 ps worse than alone. Flat timing of the chip
+may therefore take up to 15.3 ps of the block's hold at FF before a path
+fails, and a loss of 4 to 6 ps leaves about 10 ps. A larger loss must be
 repaired in the block. The chip can time hold at FF flat, with the netlist and
 SPEF, or with the FF Liberty view, which the view checks compare with flat
 timing.
