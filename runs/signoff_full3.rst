@@ -74,7 +74,12 @@ What was not checked
 --------------------
 
 Sign-off's DRC ran its 258 rules on 48 of the die's 238 windows of 10 um, so
-the other 190 windows were not checked in this run. Inside the windows the
+the other 190 windows were not checked in this run. Four more draws on the
+same layout (``signoff run signoff/projector.toml --only drc --seed N`` for N
+from 1 to 4) each ran the deck on another 48 windows and passed, in 248 to
+263 s. The draws may overlap, and how many distinct windows the five draws
+covered together was not counted, so the whole die is still not known to be
+clean. Inside the windows the
 banks are black boxes taken as their LEF pins, and 91,220 markers in 13 rules
 that stock blocks break too are not judged. ASAP7 has no LVS deck, so LVS
 traced the GDS's metal and vias to the cells' pins and extracted no device.
