@@ -97,3 +97,12 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 8,035 um2 without macros
      - Port margins, Whole sign-off run 5
+   * - release 1.0 (b0c5efc), clean rebuild
+     - GDS, release run and whole sign-off, pass
+     - +28.4 ps (sign-off)
+     - 0
+     - +15.3 ps (sign-off)
+     - 0
+     - 0
+     - 8,035 um2 without macros
+     - Release 1.0
