@@ -36,7 +36,7 @@ power on the workload      141.6 mW          141.6 mW
 clock latency / skew       268 / 23.2 ps     268 / 24.2 ps
 cell area                  8,050 um2         8,035 um2
 die area                   22,274 um2        22,274 um2
-coverage, lines / branches 99.4% / 99.3%     99.4% / 99.3%
+line / branch coverage     99.4% / 99.3%     99.4% / 99.3%
 mutants, all / control     30 / 19 of 20     30 / 18 of 20
 faults                     none planted      15 of 15 caught
 =========================  ================  ================
