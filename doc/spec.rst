@@ -684,3 +684,134 @@ Targets
    * - no unknown control output after reset
      - every reset alone
      - four-state reset simulation
+
+Release 1.1: clipped-write counter
+----------------------------------
+
+Release 1.1 adds one read-only core register, ``CLIPS`` at 0x14, which counts
+the correction writes that clipped. It is built as a functional ECO on release
+1.0's routed database. Release 1.0's RTL, bench, model and layout scripts stay
+as they are, and the change is carried by patches that are applied to a copy.
+
+Function
+~~~~~~~~
+
+* A correction write of the scatter-add unit (stage 9) counts once when at
+  least one of its sixteen sums exceeded 2^32 - 1 and was written as
+  2^32 - 1. A word that already holds 2^32 - 1 and gets a zero addend is not
+  counted, since its sum does not exceed 2^32 - 1. Tile-port writes and drains
+  never count.
+* ``CLIPS`` is 32 bits wide, wraps as the other counters do and is cleared by
+  ``rst_n`` alone. ``ahb_hresetn`` leaves it as it is.
+* The counter takes a clipped write at the end of the write cycle. A read
+  returns the value at the cycle in which the core answers the request, so it
+  holds every clipped write made before that cycle and none made in it.
+* On the bus, 0x14 answers as ``ROWS`` does in every row of the Transfers
+  table. In core reset any access ends with ERROR and a write is dropped.
+  Otherwise a read gets wait states until the core answers, and a write is
+  OKAY with no wait state and is ignored. Addresses 0x18, 0x1C and 0x40 to
+  0xFC stay unmapped.
+
+RTL change
+~~~~~~~~~~
+
+======================  =====================================================
+unit                    change
+======================  =====================================================
+``scatter_add``         ``s8_clip[15:0]``, one flag for each slot, loaded with
+                        the saturating add's carry out in the cycle in which
+                        the sum is loaded. Output ``s8_clipped``, the OR of
+                        the sixteen flags.
+``pass_control``        ``clips[31:0]``, cleared by the core reset and
+                        incremented when the write stage holds a whole back
+                        entry and ``s8_clipped`` is set, as ``back_done`` is
+                        qualified. Output ``count_clips``.
+``ahb_regs``            0x14 (word 5) joins the read-only core words in the
+                        bus decode, and the core read mux returns
+                        ``count_clips`` for it.
+``projector``           the two new connections.
+======================  =====================================================
+
+The flags take the scatter-add unit's gated clock, as the sums that they
+describe do. That gate is open in every cycle in which a back entry enters
+stage 8, so a flag is loaded whenever its write will be counted, and a flag
+left from an idle cycle is never read, because the count is qualified by the
+write stage's valid and back bits. The counter takes the ungated ``clk``, as
+the other counters do.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The ECO script reads release 1.0's final database and finds every object that
+it taps by query. No generated name is typed in.
+
+* Carry of slot ``k``: among the gates that drive the data inputs of the 32
+  flops ``u_scatter_add.s8_sum[32k+31:32k]``, the net that enters the most of
+  them at an input whose value 1 forces the output to 1 (an OR input, the
+  ``B`` input of an AO21 or the ``C`` input of an AO221). It drives the data
+  input of ``s8_clip[k]`` directly.
+* Write-stage valid and back: the QN outputs of ``u_pass_control.valid[8]`` and
+  ``u_pass_control.back[8]``.
+* Core reset and its ``hclk`` copy: the net that follows the second stage of
+  each reset synchronizer through its single-load scan-mode gates, and from it
+  the buffer-tree net of the needed polarity nearest to each new gate.
+* Bus inputs: the net behind each AHB-Lite input port's buffer.
+* Read mux: the data inputs of ``u_ahb_regs.read_data[31:0]``, and the QN
+  outputs of ``u_ahb_regs.taken_word``, ``core_state`` and ``taken_write``.
+* Bus decode: the data inputs of ``u_ahb_regs.bus_state[2:0]``,
+  ``hreadyout_q`` and ``hresp_q``.
+
+==============================  ======  ==========================================
+logic                            cells  built as
+==============================  ======  ==========================================
+``s8_clip`` flags                   16  scan flops, D from the slot's carry
+clip OR and write qualifier          6  four AND4 of the flags' QN, one AND4, one
+                                        OR3 with the QN of valid and back
+``clips`` counter flops             32  scan flops
+increment and reset                102  4-bit groups: group OR4s, a ripple of
+                                        OR2 group carries, and for each bit a
+                                        carry gate, XOR or XNOR, and a NOR2
+                                        with the active-high core reset
+read mux                            68  a word-5 select of four gates, then
+                                        NOR2 and OR2 in front of each
+                                        ``read_data`` data input
+bus decode                          16  a match of 17 literals (transfer,
+                                        word 5, aligned word, word size, a
+                                        default bus state, both resets), and
+                                        five gates in front of the state,
+                                        ready and response flops
+fanout and timing buffers           20  allowance
+total                              260
+==============================  ======  ==========================================
+
+The decode gate in front of each bus flop keeps the old next state unless the
+match is set, and then gives ``READ_WAIT`` (read) or ``IDLE`` (write) with
+ready and response to suit. A write to 0x14 thus needs no new state.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Filler cells are removed, every release 1.0 cell is locked, and each new cell
+  starts at the centre of the pins that it connects to before the detailed
+  placer puts it in free sites nearby. No release 1.0 cell moves.
+* Each ``s8_clip`` flop takes the nearest leaf net of the scatter-add gate's
+  tree, and each ``clips`` flop the nearest leaf of the ungated ``clk`` tree.
+  A leaf is judged by tracing its net back through the tree's buffers to a
+  clock gate or to the ``clk`` port.
+* Each new flop is stitched into the ``clk`` chain of its nearest plain chain
+  flop, just ahead of it, so it inherits that flop's scan input net and hold
+  buffers. Chains 0 to 14 grow by the new flops that join them, the scan shift
+  simulation runs on every chain of the ECO'd layout, and the integration
+  notes give the new lengths.
+* Only changed nets are routed again. Timing repair sizes and buffers new
+  cells and new nets only. Fill goes back in after routing.
+
+Targets
+~~~~~~~
+
+* All of release 1.0's limits, unchanged, on the ECO'd layout, signed off as
+  ``projector_clips`` with release 1.0's final database as the frozen start.
+* Placement, pins, pin order and outline of release 1.0 kept.
+* At most 520 cells added (twice the estimate above) and no cell moved.
+* Clock insertion at most 350 ps and skew at most 80 ps on the routed ECO.
+* Equivalence of the ECO'd netlist with the synthesized patched RTL.
