@@ -310,7 +310,7 @@ matches a transfer gives its response.
      - ERROR, a write is dropped
    * - read of ``STATUS``
      - OKAY, no wait state
-   * - write of ``STATUS``, ``ROWS``, ``ENTRIES`` or ``STALLS``
+   * - write of ``STATUS``, ``ROWS``, ``ENTRIES``, ``STALLS`` or ``CLIPS``
      - OKAY, no wait state, ignored
    * - write of ``CTRL`` or a map word, no core access outstanding
      - OKAY, no wait state, ``update_pending`` set until the core has applied
@@ -370,6 +370,11 @@ Registers
      - ``rst_n``: 0
      - cycles in which an entry was offered at issue and held, 32 bits,
        wrapping
+   * - 0x14
+     - ``CLIPS``
+     - RO
+     - ``rst_n``: 0
+     - correction writes clipped, 32 bits, wrapping
    * - 0x20 to 0x2C
      - ``DIAG_MAP0`` to ``DIAG_MAP3``
      - RW
@@ -381,7 +386,9 @@ Registers
      - ``rst_n``: 0
      - bit ``b`` of ``MID_MAPk`` marks word ``32k+b`` as a mid-plane word
 
-Addresses 0x14 to 0x1C and 0x40 to 0xFC are unmapped.
+Addresses 0x18, 0x1C and 0x40 to 0xFC are unmapped. ``CLIPS`` is new in
+release 1.1. Release 1.0 has no such register, and there 0x14 is unmapped and
+answers ERROR.
 
 Counters
 ~~~~~~~~
@@ -394,8 +401,16 @@ Counters
 * ``STALLS`` counts each cycle in which the decompressor offers an entry and
   issue holds it, whatever the cause (enable low, ratio set missing, no free
   sum set, tile request, register write).
+* ``CLIPS`` counts each correction write (stage 9) in which at least one of
+  the sixteen sums exceeded 2^32 - 1 and was written as 2^32 - 1. A write
+  counts once, however many of its slots clip. A slot that already holds
+  2^32 - 1 clips again on a later write that adds a nonzero amount to it, but
+  not on one that adds zero, because its sum then does not exceed 2^32 - 1.
+  Tile-port writes and drains never count.
 * A counter read returns the value at the cycle in which the core answers the
-  request.
+  request. ``CLIPS`` takes a clipped write at the end of the write cycle, so a
+  read holds every clipped write made before the cycle in which the core
+  answers and none made in it.
 
 Where requests meet
 -------------------
@@ -442,6 +457,32 @@ Where requests meet
      - Matched by order, whatever the timing of the two ports.
    * - core-register read after a write
      - Returns the written value.
+   * - ``CLIPS`` read that the core answers in the cycle of a clipped write
+     - Returns the count without that write. The write is counted at the end
+       of the cycle, and every read that the core answers later includes it.
+   * - clipped write on a word whose operand comes from the same-word
+       forward
+     - Counted once, as any clipped write. The clip is judged on the sum formed
+       with the forwarded operand, which is the value that the write stores.
+   * - ``rst_n`` asserted while a back entry whose write clips is in the
+       scatter-add stages, its write cycle included
+     - The entry is lost with the pipeline and is not counted. The bank word
+       may or may not hold its write (Resets). ``CLIPS`` reads 0 after the
+       release until the next clipped write.
+   * - ``CLIPS`` read with its address phase at the first rising edge of
+       ``hclk`` after ``rst_n`` rises (``scan_mode`` low)
+     - Ends with ERROR. ``STATUS.core_in_reset`` still reads 1 at that edge,
+       because the release reaches ``hclk`` through a two-flop synchronizer.
+   * - ``ahb_hresetn`` alone while a ``CLIPS`` read waits, then a ``CLIPS``
+       read in the first ``hclk`` cycle after the release
+     - The waiting read is abandoned and its acknowledge is discarded, as for
+       any core read (Resets). The second read is taken and gets wait states
+       until the abandoned handshake has finished and the core has answered
+       it. It returns the count as it stood, because ``ahb_hresetn`` does not
+       clear ``CLIPS``.
+
+The bench run ``+test=clips`` checks the five ``CLIPS`` cases. The
+verification plan (Where requests meet) names the runs that check the others.
 
 Resets
 ------
@@ -470,7 +511,7 @@ Each reset may be asserted alone, at any time, in the middle of traffic.
      - not cleared, but a row or tile write cut by the reset may be partly
        applied
      - unchanged
-   * - ``CTRL``, maps, ``ROWS``, ``ENTRIES``, ``STALLS``
+   * - ``CTRL``, maps, ``ROWS``, ``ENTRIES``, ``STALLS``, ``CLIPS``
      - cleared to 0
      - kept
    * - ``STATUS.core_in_reset``
@@ -517,7 +558,9 @@ The block checks none of these, and raises no flag for them:
 * Aliased image slots loaded with different values, or map bits on words that
   are not on the diagonal or the mid-plane. The alias rule is applied as the
   maps say.
-* Saturation of an accumulator, which then reads ``2^32 - 1``.
+* Which accumulators saturated, and by how much. ``CLIPS`` counts the
+  correction writes that clipped, not the words or slots, and a saturated
+  accumulator reads ``2^32 - 1`` whatever it lost.
 * A delta that takes the index past 0 or 2047, which wraps.
 * Reads of image or correction beats that were never written, which return
   unknown data.
@@ -560,6 +603,11 @@ Drain
 9. Read ``ROWS`` until it has counted every row sent since the last core
    reset. Tile requests may pass accepted rows, so a drain or reload that
    starts earlier can miss a row's share or give a row the next tile.
-10. Read the 512 correction beats. Each read returns the corrections and
+10. Read ``CLIPS`` and compare it with the value read at the previous drain,
+    or with 0 after a core reset. If it has moved, at least one correction
+    write of this tile saturated, and an accumulator that reads 2^32 - 1 may
+    have lost part of its sum. If it has not, every accumulator holds its
+    exact sum, however bright the tile.
+11. Read the 512 correction beats. Each read returns the corrections and
     clears them, which leaves the banks ready for the next tile.
-11. Load the next tile's image beats (step 3) and continue from step 7.
+12. Load the next tile's image beats (step 3) and continue from step 7.
