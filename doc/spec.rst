@@ -333,7 +333,8 @@ Configuration
 -------------
 
 AHB-Lite carries the two alias maps, an enable, a status word and three
-counters (rows, entries and stall cycles). Only the status word lives on the
+counters (rows, entries and stall cycles), and from release 1.1 a fourth that
+counts clipped correction writes. Only the status word lives on the
 ``hclk`` side. The others are core registers, reached through a four-phase
 request and acknowledge handshake with two-flop synchronizers (``sync_2ff``),
 one access at a time. The held address and data registers have no reset, and
@@ -743,15 +744,21 @@ Gate-level change
 ~~~~~~~~~~~~~~~~~
 
 The ECO script reads release 1.0's final database and finds every object that
-it taps by query. No generated name is typed in.
+it taps by query. No generated name is typed in. Register names below are the
+RTL's, and ``valid[8]`` and ``back[8]`` of pass control belong to the entry in
+the write stage (stage 9 of the Pipeline table), whose sums ``s8_sum`` hold.
 
 * Carry of slot ``k``: among the gates that drive the data inputs of the 32
   flops ``u_scatter_add.s8_sum[32k+31:32k]``, the net that enters the most of
   them at an input whose value 1 forces the output to 1 (an OR input, the
   ``B`` input of an AO21 or the ``C`` input of an AO221). It drives the data
-  input of ``s8_clip[k]`` directly.
-* Write-stage valid and back: the QN outputs of ``u_pass_control.valid[8]`` and
-  ``u_pass_control.back[8]``.
+  input of ``s8_clip[k]`` directly. The script stops if fewer than 8 of the 32
+  gates share one such net, and the equivalence proof after the ECO shows
+  that each tap is the carry out.
+* Write-stage update: the OR2 or NOR2 gate whose inputs are exactly the QN
+  outputs of ``valid[8]`` and ``back[8]``. That gate lies on the row counter's
+  path, so the tap is taken behind the inverter on its output where there is
+  one, and the new logic inverts it as needed.
 * Core reset and its ``hclk`` copy: the net that follows the second stage of
   each reset synchronizer through its single-load scan-mode gates, and from it
   the buffer-tree net of the needed polarity nearest to each new gate.
@@ -759,52 +766,103 @@ it taps by query. No generated name is typed in.
 * Read mux: the data inputs of ``u_ahb_regs.read_data[31:0]``, and the QN
   outputs of ``u_ahb_regs.taken_word``, ``core_state`` and ``taken_write``.
 * Bus decode: the data inputs of ``u_ahb_regs.bus_state[2:0]``,
-  ``hreadyout_q`` and ``hresp_q``.
+  ``hreadyout_q`` and ``hresp_q``, and the QN outputs of ``bus_state[2:1]``.
 
 ==============================  ======  ==========================================
 logic                            cells  built as
 ==============================  ======  ==========================================
 ``s8_clip`` flags                   16  scan flops, D from the slot's carry
-clip OR and write qualifier          6  four AND4 of the flags' QN, one AND4, one
-                                        OR3 with the QN of valid and back
+write qualifier                      7  four AND4 of the flags' QN, one AND4, an
+                                        inverter on the update tap where it is
+                                        active high, and an OR2
 ``clips`` counter flops             32  scan flops
 increment and reset                102  4-bit groups: group OR4s, a ripple of
-                                        OR2 group carries, and for each bit a
-                                        carry gate, XOR or XNOR, and a NOR2
-                                        with the active-high core reset
+                                        OR2 group carries, a carry gate for bits
+                                        1 to 3 of each group, an XOR or XNOR and
+                                        a NOR2 with the active-high core reset
+                                        for every bit
 read mux                            68  a word-5 select of four gates, then
                                         NOR2 and OR2 in front of each
                                         ``read_data`` data input
-bus decode                          16  a match of 17 literals (transfer,
-                                        word 5, aligned word, word size, a
-                                        default bus state, both resets), and
-                                        five gates in front of the state,
-                                        ready and response flops
+bus decode                          16  a match of 17 literals, and five gates
+                                        in front of the state, ready and
+                                        response flops
 fanout and timing buffers           20  allowance
-total                              260
+total                              261
 ==============================  ======  ==========================================
 
-The decode gate in front of each bus flop keeps the old next state unless the
-match is set, and then gives ``READ_WAIT`` (read) or ``IDLE`` (write) with
-ready and response to suit. A write to 0x14 thus needs no new state.
+The word-5 select is true only in the one cycle in which the core state is
+``TAKEN`` and the access is a read. In that cycle the old read mux gives 0 for
+word 5, so the OR gives ``clips``. In every other cycle the select is 0 and the
+old data input, which holds the register, passes unchanged.
+
+The 17 literals of the bus match are ``ahb_hsel``, ``ahb_hready``,
+``ahb_htrans[1]``, ``ahb_haddr[7:0]`` equal to 0x14, ``ahb_hsize`` equal to
+word, both resets released (``ahb_hresetn`` and the core reset seen on
+``hclk``), and a bus state in which an address phase is taken. Those are the
+states with ``HREADYOUT`` high (``IDLE``, ``WRITE_NOW``, ``ERROR2``) and the
+unused code 7, which share one branch of the next-state logic and are told
+from the others by ``bus_state[2]`` equal to ``bus_state[1]``. Where the match
+is set, the five gates give ``READ_WAIT`` with ready low (read) or ``IDLE``
+with ready high (write), and response OKAY. The request, the held word and the
+read data need no change, because the request is raised from ``READ_WAIT``
+and the held word is taken from the address that every accepted transfer
+loads. Every case outside the match keeps release 1.0's answer, which for
+0x14 equals the answer for ``ROWS``:
+
+===================================  ===============================  =====================
+access to 0x14                       release 1.0 (unmapped)           release 1.1, as ROWS
+===================================  ===============================  =====================
+word read, core running              ERROR                            wait states, data
+word write, core running             ERROR                            OKAY, no wait, ignored
+any access in core reset             ERROR                            ERROR (old logic)
+byte, halfword or unaligned          ERROR                            ERROR (old logic)
+during ``ahb_hresetn``               reset values                     reset values (old logic)
+===================================  ===============================  =====================
+
+The block is built with 16 lanes. With 8 lanes the flags would be loaded with
+the sums of the second half, which are those of all sixteen slots, and the
+count is qualified by the same half bit as the write.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Filler cells are removed, every release 1.0 cell is locked, and each new cell
-  starts at the centre of the pins that it connects to before the detailed
-  placer puts it in free sites nearby. No release 1.0 cell moves.
-* Each ``s8_clip`` flop takes the nearest leaf net of the scatter-add gate's
-  tree, and each ``clips`` flop the nearest leaf of the ungated ``clk`` tree.
-  A leaf is judged by tracing its net back through the tree's buffers to a
-  clock gate or to the ``clk`` port.
-* Each new flop is stitched into the ``clk`` chain of its nearest plain chain
-  flop, just ahead of it, so it inherits that flop's scan input net and hold
-  buffers. Chains 0 to 14 grow by the new flops that join them, the scan shift
-  simulation runs on every chain of the ECO'd layout, and the integration
+The script runs in this order: fill out, incremental global route opened,
+edits, placement of the new cells, clock and scan connections, the changed
+nets' wires removed, global route closed, timing repair, placement of the
+repair cells, a second incremental global route, fill, detailed route,
+extraction. It routes on M2 to M7 as release 1.0 does.
+
+* Every release 1.0 cell is locked, and each new cell starts at the centre of
+  the pins that it connects to before the detailed placer puts it in free
+  sites nearby. No release 1.0 cell moves.
+* Each ``s8_clip`` flop takes the nearest leaf net of the clock gates with
+  the same enable as the ``s8_sum`` flops' gate, and each ``clips`` flop the
+  nearest leaf of the ungated ``clk`` tree. A leaf is judged by tracing its
+  net back through the tree's buffers to a clock gate (and that gate's enable
+  to its source) or to the ``clk`` port, and only nets that clock registers
+  alone are taken.
+* Each new flop is stitched into the ``clk`` chain of the nearest plain chain
+  flop on its own clock leaf, just ahead of it, and takes that flop's scan
+  input net and scan enable. The path into the new flop then has the clock
+  relation of the path that it replaces, and the path out of it has no skew.
+  Flops are inserted one at a time, each taking the scan input net as it
+  stands. Every flop inverts in shift, which the scan shift simulation
+  follows. It runs on every chain of the ECO'd layout, and the integration
   notes give the new lengths.
-* Only changed nets are routed again. Timing repair sizes and buffers new
-  cells and new nets only. Fill goes back in after routing.
+* Release 1.0 cells and nets are marked untouchable during repair, so that
+  sizing and buffering act on the new logic only.
+
+Verification
+~~~~~~~~~~~~
+
+* The bench and model get their own patch with a ``clips`` run that covers
+  the cases listed in the interface description (Where requests meet), and
+  the verification plan lists them. Three planted faults are caught by it.
+* Synthesis of the patched RTL is the reference of the equivalence proof,
+  which runs on the ECO'd netlist before sign-off and again within it.
+* ``make signoff`` rebuilds release 1.0, signs it off, applies the ECO and
+  signs off the ECO'd layout with every project check on both layouts.
 
 Targets
 ~~~~~~~
@@ -812,6 +870,6 @@ Targets
 * All of release 1.0's limits, unchanged, on the ECO'd layout, signed off as
   ``projector_clips`` with release 1.0's final database as the frozen start.
 * Placement, pins, pin order and outline of release 1.0 kept.
-* At most 520 cells added (twice the estimate above) and no cell moved.
+* At most 522 cells added (twice the estimate above) and no cell moved.
 * Clock insertion at most 350 ps and skew at most 80 ps on the routed ECO.
 * Equivalence of the ECO'd netlist with the synthesized patched RTL.
