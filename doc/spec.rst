@@ -535,8 +535,9 @@ hold buffers. Clock buffers and clock gates are LVT. Each RTL clock gate is
 copied to the leaves, so that a gate drives a cluster of at most 16 registers
 itself rather than standing in series with a leaf buffer. A hand-built H
 with four quadrant taps was tried first. Its four trees came out up to
-17 ps apart, for 75 to 78 ps of skew at SS, against 62 ps with the tree
-builder below the centre buffer.
+17 ps apart, for 75 to 78 ps of latency spread (late less early arrival,
+derates in) at SS, against 62 ps with the tree builder below the centre
+buffer.
 
 An RVT tree over this outline comes to about 355 ps before the gates and the
 derate, so the LVT budget is:

@@ -66,24 +66,26 @@ proc save_stage {stage {with_def 0}} {
 
 # CLOCK FIGURES
 # Insertion is the latest late arrival at a clock pin of the core clock, with
-# the port driver, the gates and the derates. Skew is, for each edge, that
-# arrival less the earliest early one, so it also holds the derates' spread.
+# the port driver, the gates and the derates. The latency spread is that
+# arrival less the earliest early one, so it holds the derates' spread too and
+# is larger than the skew, which the clock-tree check script measures.
 proc report_clock_figures {stage} {
     global pnr_dir clock_port
     set figures [open [file join $pnr_dir clock_$stage.txt] w]
-    puts $figures "corner insertion_ps skew_ps"
+    puts $figures "corner insertion_ps latency_spread_ps"
     foreach corner {slow fast} {
         sta::redirect_string_begin
         report_clock_latency -clock $clock_port -corner $corner -digits 1
         set text [sta::redirect_string_end]
         set insertion 0.0
-        set skew 0.0
+        set spread 0.0
         foreach {line early late} [regexp -all -inline -line {^\s*([-\d.]+)\s+([-\d.]+)\s+latency$} $text] {
             set insertion [expr {max($insertion, $late)}]
-            set skew [expr {max($skew, $late - $early)}]
+            set spread [expr {max($spread, $late - $early)}]
         }
-        puts $figures [format "%s %.1f %.1f" $corner $insertion $skew]
-        puts [format "clock %s %s: insertion %.1f ps, skew %.1f ps" $stage $corner $insertion $skew]
+        puts $figures [format "%s %.1f %.1f" $corner $insertion $spread]
+        puts [format "clock %s %s: insertion %.1f ps, latency spread (late less early, derates in) %.1f ps" \
+            $stage $corner $insertion $spread]
     }
     close $figures
 }

@@ -4,17 +4,20 @@ Clock tree and first clean route
 These runs took the synthesized RTL (39,242 cells, 10,720 registers, five
 line-sum sets) from the floorplan to a routed GDS at 8 threads, about two
 minutes a pass. The die is 166.32 x 133.92 um and the core 162.0 x 129.6 um,
-for a starting utilization of 47.8%. Insertion and skew below are the flow's
-own figures at the slow and fast corners, with the skew taken as the latest
-late arrival minus the earliest early one, so the derate spread is in.
+for a starting utilization of 47.8%. Insertion and latency spread below are the
+flow's own figures at the slow and fast corners. The spread is the latest late
+arrival minus the earliest early one, so the derates are in it, and it is not
+the skew that the 80 ps limit bounds. That skew is measured by the clock-tree
+check script and by sign-off's clock check (28.0 ps and 24.2 ps on run 5's
+routed layout).
 
 Run 0 kept the first clock-tree script, which put the SRAM clock pins on the
 tree builder's macro tree. The SRAMs then ran up to 312 ps late against
-108 ps of skew at SS. Run 1 built its own H with four quadrant taps below an
-M6/M7 trunk. The four trees came out up to 17 ps apart, for 77.6 ps of skew at
-SS, and fast-corner hold missed by 3.9 ps. Run 2 kept the trunk but let the
+108 ps of latency spread at SS. Run 1 built its own H with four quadrant taps below an
+M6/M7 trunk. The four trees came out up to 17 ps apart, for 77.6 ps of latency
+spread at SS, and fast-corner hold missed by 3.9 ps. Run 2 kept the trunk but let the
 tree builder serve all four quadrants from one centre buffer, which brought
-the skew to 63.6 ps and hold to +6.9 ps.
+the spread to 63.6 ps and hold to +6.9 ps.
 
 Sign-off's subsets on run 2 found two faults. Six clock nets had no
 parasitics because each was named like its driver (``clock_center``), and 39
@@ -36,7 +39,7 @@ tied every late cell to the supply nets before each save.
      - overflow
      - router DRC
      - insertion slow/fast
-     - skew slow/fast
+     - latency spread slow/fast
      - area, utilization
    * - 0
      - clock tree
