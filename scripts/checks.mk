@@ -1,5 +1,5 @@
-CHECKS_DIR := $(BUILD_DIR)/checks
-PARASITICS_DIR := $(BUILD_DIR)/signoff/projector/parasitics
+CHECKS_DIR := $(dir $(PNR_DIR))checks
+PARASITICS_DIR := $(BUILD_DIR)/signoff/$(basename $(notdir $(CONFIG)))/parasitics
 SCAN_MODELS := $(addprefix --macro-model ,models/fakeram7_128x64.v models/fakeregfile_128x64.v)
 
 .PHONY: checks checks-bad

@@ -1,4 +1,4 @@
-VIEWS_CHECK_DIR := $(BUILD_DIR)/views_check
+VIEWS_CHECK_DIR := $(dir $(VIEWS_DIR))views_check
 VIEW_LIBS := $(foreach corner,ss tt ff,$(VIEWS_DIR)/projector_$(corner).lib)
 
 .PHONY: check-views-timing check-views-timing-bad check-views-lef check-views-lef-bad
