@@ -9,13 +9,36 @@ NETLIST := $(SYNTH_DIR)/projector.v
 PNR_THREADS ?= 4
 LANES ?= 16
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+RTL := $(DESIGN_RTL)
+BENCH := $(DESIGN_BENCH)
 MODELS := models/fakeram7_128x64.v models/fakeregfile_128x64.v
 FUNC_SDC := constraints/func.sdc
 SDC := $(FUNC_SDC) constraints/shift.sdc constraints/common.sdc
 CONFIG := signoff/projector.toml
+SYNTH_LOG := $(BUILD)/synth.log
+EQUIV_DIR := $(BUILD)/equiv
 TESTS ?= workload resets hazards limits review random
+
+# ECO LAYOUT
+# With ECO=clips the synthesis, view and check targets below work on the
+# release 1.1 ECO: its patched sources, its netlist and its layout folders.
+# Its route database comes from the ECO script, so every such call names it
+# with -o, or flow.mk would start the stages over in the ECO's folder.
+ECO ?=
+ifneq ($(ECO),)
+ECO_DIR := $(BUILD)/eco/$(ECO)
+RTL := $(addprefix $(ECO_DIR)/src/,$(DESIGN_RTL))
+BENCH := $(addprefix $(ECO_DIR)/src/,$(DESIGN_BENCH))
+CONFIG := signoff/projector_$(ECO).toml
+SYNTH_DIR := $(ECO_DIR)/synth
+NETLIST := $(SYNTH_DIR)/projector.v
+SYNTH_LOG := $(ECO_DIR)/synth.log
+EQUIV_DIR := $(ECO_DIR)/equiv
+override PNR_DIR := $(ECO_DIR)/pnr
+override VIEWS_DIR := $(ECO_DIR)/views
+endif
 
 .PHONY: all lint sim synth equiv equiv-synth signoff early early-synth ci clean
 
@@ -24,6 +47,7 @@ all: synth
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/eco.mk
 
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
@@ -59,19 +83,19 @@ sim: $(BUILD)/cells/icg.v
 synth: $(NETLIST)
 
 $(NETLIST): $(RTL) $(SDC) $(SYNTH_SCRIPT) $(TECH_LEF)
-	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) $(FUNC_SDC) $(TECH_DIR) $(RTL) > $(BUILD)/synth.log 2>&1 \
-	    || (tail -20 $(BUILD)/synth.log; exit 1)
-	grep -E 'FLOW-040|SLVT' $(BUILD)/synth.log
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) $(FUNC_SDC) $(TECH_DIR) $(RTL) > $(SYNTH_LOG) 2>&1 \
+	    || (tail -20 $(SYNTH_LOG); exit 1)
+	grep -E 'FLOW-040|SLVT' $(SYNTH_LOG)
 
 # EQUIVALENCE
 $(PLACED_NETLIST): $(PNR_DIR)/place.odb scripts/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) $(PNR_FLAGS) scripts/write_netlist.tcl
 
 equiv-synth: $(NETLIST)
-	$(EQCHECK) $(NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv/synth $(RTL)
+	$(EQCHECK) $(NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth $(RTL)
 
 equiv: $(PLACED_NETLIST)
-	$(EQCHECK) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equiv/placed $(RTL)
+	$(EQCHECK) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
 
 # SIGN-OFF
 early: $(PLACED_DEF)
