@@ -106,13 +106,16 @@ early-synth: $(NETLIST)
 
 # The feed points are checked against the floorplan first. The whole run
 # comes before the own checks, so that the routed clock check reads its
-# extracted parasitics. Every part runs even when an earlier one fails.
+# extracted parasitics. Release 1.0 is signed off first and the clips ECO,
+# which starts from its final database, after it. Every part runs even when
+# an earlier one fails.
 signoff: $(FINAL_GDS) views
 	status=0; \
 	$(MAKE) check-power-sources check-power-sources-bad || status=1; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad check-gds-layers check-gds-layers-bad \
 	    check-views-timing check-views-timing-bad check-views-lef check-views-lef-bad || status=1; \
+	$(MAKE) clips-signoff || status=1; \
 	exit $$status
 
 ci:

@@ -18,7 +18,7 @@ CLIPS_CHECKS_BAD := check-slvt-bad grid-tracks-bad check-scan-shift-bad check-re
 	check-gate-assertions-bad check-gds-layers-bad check-views-timing-bad check-views-lef-bad
 
 .PHONY: clips-sources clips-design clips-synth clips-route clips-final clips-views clips-picture
-.PHONY: clips-checks clips-checks-bad clips-fault FORCE
+.PHONY: clips-checks clips-checks-bad clips-signoff clips-fault FORCE
 
 # PATCHED SOURCES
 # A copy is made again only when the content of its sources or patch changes,
@@ -105,6 +105,18 @@ clips-checks: clips-views
 
 clips-checks-bad: clips-views
 	$(CLIPS_MAKE) $(CLIPS_CHECKS_BAD)
+
+# SIGN-OFF
+# The ECO keeps release 1.0's floorplan, and the feed points of its
+# configuration are checked against that floorplan. Every part runs even when
+# an earlier one fails.
+clips-signoff: clips-views
+	status=0; \
+	$(MAKE) clips-synth clips-design || status=1; \
+	$(MAKE) CONFIG=$(CLIPS_CONFIG) check-power-sources check-power-sources-bad || status=1; \
+	signoff run $(CLIPS_CONFIG) || status=1; \
+	$(CLIPS_MAKE) -k $(CLIPS_CHECKS) $(CLIPS_CHECKS_BAD) || status=1; \
+	exit $$status
 
 else
 
