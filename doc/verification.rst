@@ -31,6 +31,9 @@ directly, so one model serves every run and every simulator. It holds:
   (after power-up, or for words that a row cut by ``rst_n`` was writing). The
   forward pass, the back pass with alias combine and saturation, and tile reads
   and writes, with a correction read clearing its beat.
+* from release 1.1, the count of clipped correction writes. Each back entry
+  makes one write, which counts once when any of its sixteen sums exceeded
+  2^32 - 1, and a core reset clears the count with the maps.
 
 The workload generator ``tests/cases/gen_workload.py`` carries a second,
 independent model. It traces every replica of a line through the tile itself
@@ -80,6 +83,19 @@ Back rows answer on no port, so the bench follows the host rule: it polls
 them. ``ROWS`` and ``ENTRIES`` are compared with the number of rows and entries
 sent, and every ``ROWS`` poll must lie between the previous poll and the
 number of rows sent.
+
+Release 1.1's change to the bench and the model is kept as a patch,
+``eco/clips/bench.patch``, which is applied with the RTL patch to a copy, so
+the release 1.0 bench stays as it is. The patched bench reads ``CLIPS`` after
+every ``ROWS`` poll. ``CLIPS`` moves while it is read, as ``ROWS`` does, so a
+read taken with rows in flight must lie between the previous ``CLIPS`` read
+since the last core reset and the model's count for the rows sent. Once
+``ROWS`` has counted every row, ``CLIPS`` must equal the model's count. Every
+run also reads ``CLIPS`` at power-up and wherever it checks the other
+counters, which includes the core resets of ``resets`` and ``review``.
+``limits`` moves 0x14 from its unmapped addresses to its read-only writes, and
+the AHB-Lite master counts the cycles in which each data phase is held, so
+that a transfer can be checked for wait states.
 
 Runs
 ----
@@ -161,6 +177,11 @@ Runs
        counts, masks, valid gaps and ready stalls, tile writes and map writes
        between epochs.
      - R1, R2
+   * - ``+test=clips``
+     - Release 1.1 only. ``CLIPS`` at 0x14: its bus answers, the writes that
+       count and those that never do, the same-word forward, reads that meet
+       a clipped write, and both resets (cases below).
+     -
 
 The second review's cases:
 
@@ -189,6 +210,61 @@ The second review's cases:
 4. ``rst_n`` alone clears CTRL, the maps and the counters. A back row with only
    the enable rewritten runs without alias combine, and after the maps are
    rewritten, with it.
+
+The ``clips`` run saturates words by tile writes of 2^32 - 1 and gives its
+directed rows ratios of 1000, so each case knows the count that it expects
+before the model is asked. Its cases:
+
+1. Bus answers outside core reset. A ``CLIPS`` read gets wait states and
+   returns 0. A write is OKAY with no wait state, STATUS then reads 0 and
+   ``CLIPS`` is unchanged. Reads and writes of 0x15 to 0x17, 0x18 and 0x1C,
+   and ``CLIPS`` transfers of byte and double-word size, end with ERROR.
+2. Writes that never count: tile writes of 2^32 - 1 to two plain words and
+   to words 0 and 2 (diagonal and mid-plane), forward rows over them, and
+   drains of saturated beats. Zero addends to saturated words, by weight 0,
+   by masking every replica and by zero ratios, with entries on one word in
+   consecutive cycles. A sum that ends at exactly 2^32 - 1.
+3. Writes that count once: a clip in one slot, in all sixteen, and on the
+   aliased words, and the add that follows a sum of exactly 2^32 - 1. Forward
+   rows behind a clipped write reach the write stage with its clip flags
+   still set, and must add nothing.
+4. Same-word forward. Two entries on one word whose adds clip only together
+   are placed 1 to 5 issue cycles apart, so the second clips on the sum
+   forwarded from each of the three older stages, and at 4 and 5 on the
+   bank's value. Four entries back to back on the word (the third adds zero
+   to the forwarded 2^32 - 1, the fourth clips again), and the pair split
+   across a row boundary with the ratio sets queued, so that no gap parts
+   them.
+5. 48 random back rows of 1 to 12 entries, with random ratios and masks, on
+   five words filled near 2^32 - 1, with geometric maps and then with changed
+   map bits. The model judges every write.
+6. A read in the cycle of a clipped write. A one-entry clipping row is sent
+   0 to 39 ``clk`` cycles after a fixed ``hclk`` edge and a ``CLIPS`` read
+   starts eight ``hclk`` cycles after it. Each read must return the count
+   before or after the row's write, a later row may only move the outcome to
+   the count before, and both outcomes must be seen. Then a 200-entry row
+   clips in every cycle while ``CLIPS`` is read back to back, each read
+   between bounds and at least one strictly inside the stream.
+7. A ``CLIPS`` write, a STATUS read and a ``CLIPS`` read behind a map write
+   held by an open row. The write answers with no wait state, STATUS shows
+   ``update_pending``, and the read waits for the map write and returns the
+   count.
+8. ``ahb_hresetn`` alone while a ``CLIPS`` read waits, cut at each of the six
+   ``hclk`` edges after its request, and ``CLIPS`` and ``MID_MAP0`` read from
+   the first cycle after the release, which return the kept count and
+   ``MID_MAP0``. Then the same cut during a 120-entry row that clips in every
+   entry. The read after the release must lie between bounds, and the drain
+   must count all 120.
+9. ``rst_n`` while a ``CLIPS`` read waits behind a held map write and while it
+   waits for its acknowledge, as in ``resets``. Both end with ERROR.
+10. ``rst_n`` 6, 10, 12, 14, 16 and 40 cycles after the header of a 64-entry
+    row that clips in every entry, each after one counted clipped write.
+    During the reset a ``CLIPS`` read and write and a read of 0x18 end with
+    ERROR, and after it ``CLIPS`` and ``ROWS`` read 0.
+11. ``rst_n`` released just after an ``hclk`` edge. A STATUS read at the next
+    edge shows ``core_in_reset``, and after a second such reset a ``CLIPS``
+    read at that edge ends with ERROR. ``CLIPS`` then reads 0 and counts two
+    new clipped writes from 0.
 
 Where requests meet
 -------------------
@@ -255,7 +331,8 @@ named below, and a run that checks it.
      - ``review`` (case 2), ``limits``
    * - counter read while the counter moves
      - Counters
-     - every ``ROWS`` poll
+     - every ``ROWS`` poll and, from release 1.1, the ``CLIPS`` read after
+       it, ``clips`` (case 6)
    * - ``rst_n`` while an AHB-Lite access waits for the core
      - Resets
      - ``resets`` (three cases)
@@ -274,6 +351,29 @@ named below, and a run that checks it.
    * - a beat or transfer in the first cycle after each reset
      - Resets
      - ``resets``, ``review`` (case 3)
+   * - ``CLIPS`` read that the core answers in the cycle of a clipped write
+     - Where requests meet, Counters
+     - ``clips`` (case 6)
+   * - clipped write on a word whose operand comes from the same-word
+       forward
+     - Where requests meet
+     - ``clips`` (cases 4 and 5)
+   * - ``rst_n`` while a clipped write is in the scatter-add stages
+     - Where requests meet, Resets
+     - ``clips`` (case 10)
+   * - ``CLIPS`` read at the first ``hclk`` edge after ``rst_n`` rises
+     - Where requests meet
+     - ``clips`` (case 11)
+   * - ``ahb_hresetn`` alone while a ``CLIPS`` read waits, then a ``CLIPS``
+       read in the first cycle after the release
+     - Where requests meet, Resets
+     - ``clips`` (case 8)
+   * - ``rst_n`` while a ``CLIPS`` read waits for the core
+     - Resets
+     - ``clips`` (case 9)
+   * - ``CLIPS`` write while a core write waits for a row boundary
+     - Transfers
+     - ``clips`` (case 7)
 
 Workload
 --------
@@ -615,6 +715,99 @@ slots, ratio vector and tile port), and the seven bench runs passed with the
 scatter-add gate unforced. The forced enable matters again only if a register
 with a reset is placed behind a gate.
 
+Release 1.1
+~~~~~~~~~~~
+
+The patched bench was run on the patched RTL in the four-state simulator (four
+threads, each run compiling the sources itself) and in Verilator. Every run
+passed in both. The ``clips`` run takes 12 to 13 us of simulated time, well
+inside the bench's watchdog of 30 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - run
+     - result
+     - four-state simulator
+     - Verilator (after a 19 min build)
+   * - ``+test=workload``
+     - pass
+     - 0.7 s
+     - 0.13 s
+   * - ``+test=resets``
+     - pass
+     - 0.6 s
+     - 0.05 s
+   * - ``+test=hazards``
+     - pass
+     - 0.7 s
+     - 0.06 s
+   * - ``+test=limits``
+     - pass
+     - 0.8 s
+     - 0.08 s
+   * - ``+test=review``
+     - pass
+     - 0.6 s
+     - 0.05 s
+   * - ``+test=random``, seeds 1 and 2
+     - pass
+     - 0.8 s and 0.9 s
+     - 0.05 s and 0.04 s
+   * - ``+test=clips``
+     - pass
+     - 1.0 s
+     - 0.06 s
+
+``clips`` also passed under simulator seeds 1 to 16, and ``resets``,
+``hazards``, ``limits``, ``review`` and ``workload`` under seeds 2 to 5.
+The workload figures are unchanged (forward 1.0, back 1.0, L = 12 cycles).
+The release 1.0 bench on the patched RTL passes every run but ``limits``,
+which fails on its two transfers to 0x14, because it expects ERROR there.
+
+In case 6 the read held the row's write up to an offset of 18 ``clk``
+cycles and not from 19. A probe of the RTL's internal signals, which is not
+part of the bench, showed that at offset 19 the core answered the read in the
+write cycle itself and returned the count without the write. The same probe
+showed the second entry of case 4 taking its operand from each of the three
+forwarding stages and then from the bank, and five of the six resets of
+case 10 landing with a clipping entry in stage 8 or 9, four of them in its
+write cycle.
+
+The planted faults of release 1.1 are patches in ``eco/clips/faults/``, each
+applied on top of the RTL patch in a copy that holds the patched bench. Each
+was run on every bench run in the four-state simulator, and again with every
+register started at 0, as a two-state simulator starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - fault
+     - what it breaks
+     - caught by
+   * - ``clip_not_qualified``
+     - the count takes the clip flags without the write stage's valid and
+       back bits
+     - ``clips``, first at the zero addends of case 2. In the four-state
+       simulator every run fails, because the unloaded flags make ``CLIPS``
+       unknown from power-up.
+   * - ``clips_not_reset``
+     - ``rst_n`` does not clear ``CLIPS``
+     - ``clips`` (``CLIPS`` not 0 after the core resets of cases 9 to 11).
+       In the four-state simulator every run fails, because ``CLIPS`` is
+       unknown from power-up.
+   * - ``clips_unmapped``
+     - 0x14 still decoded as unmapped
+     - ``clips`` and every other run (the ``CLIPS`` read at power-up)
+
+With registers started at 0, ``clip_not_qualified`` also fails ``resets``,
+``hazards``, ``limits`` and both ``random`` runs, and ``clips_not_reset``
+fails only ``clips``.
+
+Coverage, mutants and the gate-level runs were not repeated for release 1.1.
+
 Not checked
 -----------
 
@@ -632,3 +825,9 @@ Not checked
   not, and only its readback and its effect on rows are compared.
 * A reset of the core shorter than four ``hclk`` periods, and X on inputs, which
   the interface forbids.
+* The wrap of ``CLIPS`` is not simulated. It takes 2^32 clipped writes, at
+  most one a cycle, which is over 4 s of core time, and ``CLIPS`` cannot be
+  written or preset from the ports, so no run can start it near the wrap.
+* The cycle in which the core answers a ``CLIPS`` read. The ports do not show
+  it, so each read is checked to hold the count before or after a clipped
+  write, in an order that follows the row's timing.
