@@ -102,7 +102,7 @@ proc slot_carry {slot} {
     if {$best_count < 8} {
         error "eco: no carry found for slot $slot"
     }
-    puts "eco: slot $slot carry [$::block findNet $best], at $best_count of 32 sum inputs"
+    puts "eco: slot $slot carry $best, at $best_count of 32 sum inputs"
     return [$::block findNet $best]
 }
 
@@ -150,12 +150,17 @@ proc port_input {name} {
 }
 
 # A clock net is classed by the gate that it comes from (by that gate's
-# enable, traced through buffers) or by the port that drives it.
-proc source_net {net} {
+# enable, traced through buffers and inverter pairs to the gate that makes
+# it) or by the port that drives it.
+proc enable_source {net} {
+    set inverted 0
     while {1} {
         set iterm [driver $net]
-        if {$iterm eq "" || ![regexp {^(BUF|HB)} [base_of [$iterm getInst]]]} {
-            return $net
+        if {$iterm eq "" || ![regexp {^(BUF|HB|INV)} [base_of [$iterm getInst]]]} {
+            return "[$net getName] [expr {$inverted ? "inverted" : "true"}]"
+        }
+        if {[inverting [base_of [$iterm getInst]]]} {
+            set inverted [expr {!$inverted}]
         }
         set net [pin_net [$iterm getInst] A]
     }
@@ -175,7 +180,7 @@ proc clock_class {net} {
         set inst [$iterm getInst]
         set base [base_of $inst]
         if {[string match ICG* $base]} {
-            return "gate [[source_net [pin_net $inst ENA]] getName]"
+            return "gate [enable_source [pin_net $inst ENA]]"
         }
         if {![regexp {^(BUF|INV|CKINV|HB)} $base]} {
             return ""
@@ -204,6 +209,8 @@ foreach inst [dict values $registers] {
     }
 }
 
+# The nearest leaf is the one with a clock pin nearest to the new flop, so
+# that the added wire is short and the leaf's slew and arrival hold.
 proc nearest_leaf {class x y} {
     set best ""
     set best_distance 1e30
@@ -212,11 +219,16 @@ proc nearest_leaf {class x y} {
         if {$leaf_class ne $class} {
             continue
         }
-        lassign [[[driver $net] getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [dict exists $::is_new [[$iterm getInst] getName]]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     if {$best eq ""} {
@@ -549,21 +561,18 @@ set net [nearest_reset $bus_core_reset 0 $bus_reset_gate]
 touch $net
 
 # LEGAL PLACEMENT
-# Release 1.0 cells are locked, so only new cells move.
+# Release 1.0 cells are locked until the route is done, since the repairs
+# also shift neighbouring cells to make room unless they are locked.
+set statuses {}
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]]} {
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 proc place_new_cells {} {
-    set statuses {}
-    foreach inst [$::block getInsts] {
-        if {![dict exists $::is_new [$inst getName]]} {
-            dict set statuses [$inst getName] [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
     detailed_placement
-    foreach inst [$::block getInsts] {
-        if {[dict exists $statuses [$inst getName]]} {
-            $inst setPlacementStatus [dict get $statuses [$inst getName]]
-        }
-    }
 }
 place_new_cells
 
@@ -752,6 +761,12 @@ filler_placement $fill_cells
 check_placement -verbose
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc [file join $pnr_dir eco_route_drc.rpt] -verbose 1
+dict for {name status} $statuses {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus $status
+    }
+}
 save_stage route 1
 
 # NEW PATHS
