@@ -235,3 +235,195 @@ run need a layout that does not exist yet.
      - bench run with ``rst_n`` alone in a back row followed by a reload with
        aliased words, and ``ahb_hresetn`` alone followed by reads of ``CTRL``
        and the maps
+
+Release 1.1 review
+------------------
+
+The change request for the ``CLIPS`` counter was reviewed before it was issued
+(E1 to E5), and the resulting plan in the specification (Release 1.1:
+clipped-write counter) was reviewed once more, with the statement of work and
+the specification alone, by working cases through it (F1 to F16). The plan
+reviewer could not see the RTL or the release 1.0 netlist, so several
+findings were stated as conditional. Each was checked against the released
+RTL and netlist. Where the design already behaved as required, the fix is the
+plan text that now says so, and the last column names what proves it. The
+clips run and its numbered cases are defined in the verification plan (Runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A write to 0x14 while ``core_in_reset`` reads 1 was to be OKAY and
+       ignored, but the released decode ends every core-register access in
+       core reset with ERROR, and the first matching row of the Transfers
+       table wins.
+     - serious
+     - ``CLIPS`` answers as ``ROWS`` does in every row of the Transfers table.
+     - clips run, cases 1 and 10
+   * - E2
+     - A test of the wrap at 2^32 needs 4.3 billion clipped writes, far past
+       the bench's run time, and no counter's wrap is tested.
+     - minor
+     - The wrap is stated and listed as not simulated, with that reason.
+     - verification plan, Not checked
+   * - E3
+     - A clip in the first cycle after ``rst_n`` ends cannot happen, since
+       issue needs the enable and a write lands eight stages after issue, and
+       no case covered ``ahb_hresetn`` alone or an access right after either
+       reset.
+     - serious
+     - Cases for ``rst_n`` with a clipped write in flight, a ``CLIPS`` read
+       in the first ``hclk`` cycle after ``rst_n`` ends, and ``ahb_hresetn``
+       alone with a ``CLIPS`` read waiting, then a read right after its
+       release. The Resets table says what each reset does to ``CLIPS``.
+     - clips run, cases 8, 10 and 11
+   * - E4
+     - Filler cells removed under new cells were to be named in the frozen
+       check's exceptions, but fill and decap cells are not compared by the
+       placement item, so such an entry matches nothing and fails.
+     - minor
+     - No exception is listed.
+     - sign-off of ``projector_clips``, frozen
+   * - E5
+     - Hanging a new flop on the nearest leaf clock net could put the counter
+       on a gated scatter-add leaf, whose clock differs from ``clk``, and
+       equivalence compares each register's clock.
+     - serious
+     - The plan names each new flop's clock (the scatter-add gate for the
+       flags, the ungated ``clk`` for the counter), and the ECO traces each
+       leaf to its gate, by that gate's enable, or to the port.
+     - sign-off of ``projector_clips``, equiv, rtl and clocks
+   * - F1
+     - The bus change sets only ``bus_state``, ``hreadyout_q`` and
+       ``hresp_q``. If the request, the held word or the read data followed
+       the unmapped decode, a ``CLIPS`` read would stall the bus or return
+       the previous word.
+     - serious (conditional)
+     - None needed. The request is raised from ``READ_WAIT``, the held word is
+       the address that every accepted transfer loads, and the read data is
+       taken after the acknowledge, so none depends on the decode. The plan
+       now says so.
+     - clips run, case 1, and equivalence with the synthesized patched RTL
+   * - F2
+     - An address phase taken in a state other than the default one would
+       meet 0x14 as unmapped.
+     - serious (conditional)
+     - None needed. Address phases are taken only with ``HREADYOUT`` high, in
+       ``IDLE``, ``WRITE_NOW`` and ``ERROR2``, which share the default branch
+       with the unused code 7. The plan lists them and the test for them.
+     - clips run, case 7 (a ``CLIPS`` access right behind a posted write),
+       and equivalence
+   * - F3
+     - The 17 literals of the bus match seemed to leave out ``ahb_hsel`` and
+       ``ahb_hready``, so an access to another slave at offset 0x14 would start
+       a read here.
+     - serious (conditional)
+     - Both are in the match. The plan now lists every literal.
+     - equivalence with the synthesized patched RTL
+   * - F4
+     - The plan did not state the answer for 0x14 in core reset, during
+       ``ahb_hresetn`` or for sub-word and unaligned accesses.
+     - minor
+     - A table in the plan gives release 1.0's and release 1.1's answer for
+       each.
+     - clips run, cases 1, 10 and 11
+   * - F5
+     - The OR in front of ``read_data`` is right only if the old data input
+       is 0 for word 5 whenever the select is set. If the select stayed set
+       while the register holds its value, a count of 8 would be read back as
+       15 after a read of 7.
+     - serious (conditional)
+     - None needed. The select is set only in the one ``TAKEN`` cycle, in which
+       the old mux gives 0 for word 5. The plan now says so.
+     - equivalence with the synthesized patched RTL, and clips run, case 6
+   * - F6
+     - The carry query could miss an inverted or split carry and tap the wrong
+       net, which only the final proof would show.
+     - serious
+     - The script stops if fewer than 8 of 32 gates share a net, and the
+       ECO'd netlist is proved equal to the synthesized patched RTL before
+       the layout is taken further.
+     - sign-off of ``projector_clips``, equiv and rtl
+   * - F7
+     - The plan gave no connection for the new flops' scan enable.
+     - serious
+     - Each new flop takes the scan enable net of the chain flop that it is
+       stitched ahead of.
+     - scan shift simulation of every chain of the ECO'd layout
+   * - F8
+     - Scan inversion and the stitching order were not stated. Two new flops
+       stitched ahead of one flop from the old netlist would fork a chain.
+     - minor
+     - Flops are inserted one at a time, each taking the scan input net as it
+       stands, and the chains are traced again for their lengths. The scan
+       shift simulation follows the inversion of every flop.
+     - scan shift simulation of every chain, with the new lengths in the
+       integration notes
+   * - F9
+     - The plan did not say which stage ``valid[8]`` and ``back[8]`` belong to,
+       so the count might pair one entry's flags with the next entry's valid
+       bit.
+     - minor
+     - The plan defines them as the write stage (stage 9), whose sums
+       ``s8_sum`` hold, loaded at the same edge as the flags.
+     - clips run, cases 2 to 6
+   * - F10
+     - The nearest leaf could be an SRAM's leaf buffer, a net that feeds gate
+       clones, or a leaf of another gate, and a gate clone could take a 17th
+       register.
+     - minor
+     - Only leaves that clock registers alone are taken, matched by the
+       gate's enable traced through buffer and inverter pairs, and the
+       nearest by clock pin. A first trial matched enables through buffers
+       only and hung eight flags on one far leaf (clock slew 118 ps at TT),
+       which the clock check failed.
+     - sign-off of ``projector_clips``, clocks, and the routed clock-tree
+       check
+   * - F11
+     - A carry net gains a load on the stage-8 path, and repair may not touch
+       its driver. No figure was given for the new paths.
+     - minor
+     - The new flag's data input is the only load added, and the release 1.0
+       path to the sum flops keeps its slack. The write-stage update is
+       tapped behind an inverter off the row counter's path, after a first
+       trial that tapped it directly lost 21 ps on that path.
+     - sign-off of ``projector_clips``, slack, and the ECO record's table of
+       new paths
+   * - F12
+     - The cell estimate left out inverters and buffers that the plan implies.
+     - minor
+     - The estimate was recounted (261 with an allowance of 20) and the goal
+       set at twice that.
+     - sign-off of ``projector_clips``, goals
+   * - F13
+     - The plan named no tests, no interface change and no place in
+       ``make signoff``, and left the outcome of a core reset in the write
+       cycle open.
+     - minor
+     - The plan's Verification part names them. A core reset in the write
+       cycle clears the count in the same edge, so that write is not counted.
+     - clips run, case 10
+   * - F14
+     - The count at 8 lanes was undefined.
+     - minor
+     - The plan states that the block is built with 16 lanes and what the
+       flags hold at 8.
+     - not simulated at 8 lanes
+   * - F15
+     - The order of placement, repair, route and fill and the routing layers
+       were not stated.
+     - minor
+     - The plan gives the order and the layers (M2 to M7).
+     - sign-off of ``projector_clips``, routing and drc
+   * - F16
+     - New flops must carry the RTL's register names, or register matching
+       fails.
+     - minor
+     - Each new flop takes the name that synthesis gives the RTL register.
+     - sign-off of ``projector_clips``, equiv and rtl
