@@ -369,3 +369,54 @@ fails, and a loss of 4 to 6 ps leaves about 10 ps. A larger loss must be
 repaired in the block. The chip can time hold at FF flat, with the netlist and
 SPEF, or with the FF Liberty view, which the view checks compare with flat
 timing.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ``CLIPS`` register at 0x14 (interface
+description, Registers) as an ECO on release 1.0's routed layout. Pins, pin
+order, outline, supply pins, feed points and every release 1.0 cell stay where
+they were, so a chip floorplan made for release 1.0 takes release 1.1
+unchanged. Its views are kept in ``views/clips/`` beside release 1.0's and
+built by ``make clips-views`` into ``build/eco/clips/views/``. The figures
+below come from the sign-off of ``projector_clips`` and the project's checks on
+the ECO'd layout (record Release 1.1 ECO).
+
+=====================================  ==================  ==================
+figure                                 release 1.0         release 1.1
+=====================================  ==================  ==================
+worst setup, func, SS                  +28.4 ps            +28.4 ps
+worst hold, FF / TT / SS               +15.3 / +26.8 /     +14.7 / +25.0 /
+                                       +42.7 ps            +39.7 ps
+``clk`` latency and skew (sign-off)    268 ps, 24.2 ps     268 ps, 25.2 ps
+``clk`` latest arrival and skew at SS  301.1 ps, 28.0 ps   301.5 ps, 28.4 ps
+static drop, VDD                       2.17%               2.17%
+power at TT                            141.6 mW            141.5 mW
+=====================================  ==================  ==================
+
+The new flops joined seven ``clk`` chains, so the chain lengths and the
+polarity of four chains (2, 3, 9 and 11) differ from release 1.0:
+
+========  ========  ==========  ==========
+chain     clock     length      output
+========  ========  ==========  ==========
+0, 1      ``clk``   709         inverted
+2         ``clk``   726         true
+3         ``clk``   724         true
+4         ``clk``   710         true
+5         ``clk``   709         inverted
+6, 7      ``clk``   713         inverted
+8         ``clk``   709         inverted
+9         ``clk``   710         true
+10        ``clk``   713         inverted
+11        ``clk``   712         true
+12, 13    ``clk``   709         inverted
+14        ``clk``   704         true
+15        ``hclk``  85          inverted
+========  ========  ==========  ==========
+
+The lengths come from ``build/eco/clips/pnr/scan_chains.txt``, which the ECO
+script writes by tracing each chain of the ECO'd layout, and the scan shift
+simulation of that layout passed on every chain with these lengths and
+polarities. Hold at FF is 0.6 ps less than in release 1.0, so the margin for
+flat timing in Hold in flat timing shrinks by as much.
