@@ -2,13 +2,13 @@ Release 1.1 ECO: clipped-write counter
 ======================================
 
 The ``CLIPS`` register was added to release 1.0's routed database by
-``eco/clips/eco.tcl`` (``make clips-final``, commit 9b0b5d4, 8 threads, about
+``eco/clips/eco.tcl`` (``make clips-final``, at commit 9b0b5d4, 8 threads, about
 two minutes), and the ECO'd layout was signed off as ``projector_clips``. The
-figures below come from the ECO's log, from the sign-off run of the layout
-checks on that layout (``signoff run signoff/projector_clips.toml --only``
-with every layout, logic and timing check, out folder
-``build/so_clips_layout``) and from the project's own checks on it
-(``make clips-checks clips-checks-bad``). Release 1.0's figures are those of
+figures below come from the ECO's log, from the whole sign-off of that layout
+(``signoff run signoff/projector_clips.toml --record`` on commit 41d886c,
+SIGNOFF PASS, 31 passed, in 13 min 18 s) and from the project's own checks on
+it (``make clips-checks clips-checks-bad``, every check passed and every bad
+case failed on its line). Release 1.0's figures are those of
 whole sign-off run 5.
 
 Cells and nets
@@ -48,7 +48,11 @@ traced to one NAND2), and the counter on ungated ``clk`` leaves in the
 south-west logic area beside ``u_ahb_regs``. The new flops joined chains 2
 (17), 3 (15), 6, 7, 10 (4 each), 11 (3) and 9 (1), each ahead of a flop on its
 own clock leaf. ``eco/clips/picture.py`` draws the new cells by group
-(``make clips-picture``).
+(``make clips-picture``). The copy below was made by it from the ECO'd
+layout and reduced by ``flow/shrink_picture.py``.
+
+.. image:: eco_cells.png
+   :width: 640
 
 Frozen check
 ------------
@@ -160,6 +164,7 @@ synthesis' own records, which a netlist edited after layout does not have.
 Not checked here
 ----------------
 
-The bench, coverage, mutants, gate-level simulation and planted faults of the
-ECO configuration are in the whole sign-off runs (record Release 1.1). DRC ran
-on 48 of 238 windows, as for release 1.0.
+DRC ran on 48 of 238 windows, as for release 1.0. The whole sign-off also
+ran the patched bench (12 runs), coverage (99.4% lines, 99.3% branches),
+mutants (30 of 30, and 18 of 20 control with survivors 104 and 109 as in
+release 1.0), gate-level simulation and the 17 planted faults, all passing.

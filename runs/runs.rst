@@ -106,3 +106,12 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 8,035 um2 without macros
      - Release 1.0
+   * - release 1.1 ECO (clips) on release 1.0's database
+     - ECO, GDS, whole sign-off of projector_clips, pass
+     - +28.4 ps (sign-off)
+     - 0
+     - +14.7 ps (sign-off)
+     - 0
+     - 0
+     - 8,075 um2 without macros
+     - Release 1.1 ECO

@@ -15,3 +15,19 @@ projector,setup_slack_ns,0.028446
 projector,synth_cells,38871
 projector,timed_endpoints,46502
 projector,wire_length_um,447095
+projector_clips,bench_back_entries_per_cycle,1
+projector_clips,bench_forward_entries_per_cycle,1
+projector_clips,bench_row_to_sum_latency,12
+projector_clips,cell_area_um2,8074.55
+projector_clips,core_area_um2,20995.2
+projector_clips,die_area_um2,22273.6
+projector_clips,excepted_endpoints,2678
+projector_clips,exceptions,10
+projector_clips,hold_slack_ns,0.014717
+projector_clips,max_delays_ns,10.952
+projector_clips,period_ns,0.952
+projector_clips,power_mw,141.534
+projector_clips,setup_slack_ns,0.028442
+projector_clips,synth_cells,39234
+projector_clips,timed_endpoints,46694
+projector_clips,wire_length_um,448821
