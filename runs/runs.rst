@@ -115,3 +115,12 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 8,075 um2 without macros
      - Release 1.1 ECO
+   * - release 1.1 (4659418), clean rebuild
+     - ECO, GDS, release run and whole sign-off of both levels, pass
+     - +28.4 ps (sign-off)
+     - 0
+     - +14.7 ps (sign-off)
+     - 0
+     - 0
+     - 8,075 um2 without macros
+     - Release 1.1
