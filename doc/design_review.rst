@@ -243,7 +243,7 @@ The change request for the ``CLIPS`` counter was reviewed before it was issued
 (E1 to E5), and the resulting plan in the specification (Release 1.1:
 clipped-write counter) was reviewed once more, with the statement of work and
 the specification alone, by working cases through it (F1 to F16). The plan
-reviewer could not see the RTL or the release 1.0 netlist, so several
+review had no access to the RTL or the release 1.0 netlist, so several
 findings were stated as conditional. Each was checked against the released
 RTL and netlist. Where the design already behaved as required, the fix is the
 plan text that now says so, and the last column names what proves it. The
