@@ -860,8 +860,10 @@ Verification
 * The bench and model get their own patch with a ``clips`` run that covers
   the cases listed in the interface description (Where requests meet), and
   the verification plan lists them. Three planted faults are caught by it.
-* Synthesis of the patched RTL is the reference of the equivalence proof,
-  which runs on the ECO'd netlist before sign-off and again within it.
+* Synthesis of the patched RTL is the reference of sign-off's equivalence
+  check of the ECO'd netlist, and sign-off's rtl check compares that netlist
+  with the patched RTL. The project's own equivalence checker gave no answer
+  on the ECO'd netlist, so sign-off's check is the proof.
 * ``make signoff`` rebuilds release 1.0, signs it off, applies the ECO and
   signs off the ECO'd layout with every project check on both layouts.
 
