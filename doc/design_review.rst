@@ -346,9 +346,9 @@ clips run and its numbered cases are defined in the verification plan (Runs).
      - The carry query could miss an inverted or split carry and tap the wrong
        net, which only the final proof would show.
      - serious
-     - The script stops if fewer than 8 of 32 gates share a net, and the
-       ECO'd netlist is proved equal to the synthesized patched RTL before
-       the layout is taken further.
+     - The script stops if fewer than 8 of 32 gates share a net, and
+       sign-off's equiv check proves the ECO'd netlist equal to the
+       synthesized patched RTL, which only holds if every tap is the carry.
      - sign-off of ``projector_clips``, equiv and rtl
    * - F7
      - The plan gave no connection for the new flops' scan enable.
