@@ -26,6 +26,32 @@ TESTS ?= workload resets hazards limits review random
 # release 1.1 ECO: its patched sources, its netlist and its layout folders.
 # Its route database comes from the ECO script, so every such call names it
 # with -o, or flow.mk would start the stages over in the ECO's folder.
+# SPEED GRADE
+# With GRADE=1200 the synthesis, layout, view and check targets work on the
+# 1.2 GHz grade: its own sources and constraints, release 1.1's bench, and
+# its own build folders. Its layout settings file is read after release
+# 1.0's and replaces only the values that the grade changes.
+GRADE ?=
+ifneq ($(GRADE),)
+GRADE_SRC := grade$(GRADE)
+GRADE_DIR := $(BUILD)/grade$(GRADE)
+RTL := $(addprefix $(GRADE_SRC)/,$(DESIGN_RTL))
+BENCH := $(addprefix $(BUILD)/eco/clips/src/,$(DESIGN_BENCH))
+FUNC_SDC := $(GRADE_SRC)/constraints/func.sdc
+SDC := $(FUNC_SDC) constraints/shift.sdc constraints/common.sdc
+FLOW_SDC := $(GRADE_SRC)/constraints/flow.sdc
+CONFIG := signoff/projector_$(GRADE).toml
+SYNTH_DIR := $(GRADE_DIR)/synth
+NETLIST := $(SYNTH_DIR)/projector.v
+SYNTH_LOG := $(GRADE_DIR)/synth.log
+EQUIV_DIR := $(GRADE_DIR)/equiv
+override PNR_DIR := $(GRADE_DIR)/pnr
+override VIEWS_DIR := $(GRADE_DIR)/views
+FLOW_SETTINGS := $(GRADE_SRC)/flow/settings.tcl
+OUTLINE_DEF := $(BUILD)/pnr/projector.def
+export FLOW_SETTINGS OUTLINE_DEF
+endif
+
 ECO ?=
 ifneq ($(ECO),)
 ECO_DIR := $(BUILD)/eco/$(ECO)
@@ -83,6 +109,7 @@ sim: $(BUILD)/cells/icg.v
 synth: $(NETLIST)
 
 $(NETLIST): $(RTL) $(SDC) $(SYNTH_SCRIPT) $(TECH_LEF)
+	mkdir -p $(dir $(SYNTH_LOG))
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) $(FUNC_SDC) $(TECH_DIR) $(RTL) > $(SYNTH_LOG) 2>&1 \
 	    || (tail -20 $(SYNTH_LOG); exit 1)
 	grep -E 'FLOW-040|SLVT' $(SYNTH_LOG)

@@ -38,6 +38,19 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin}]
 set die_y1 [expr {$core_y1 + $core_margin}]
+
+# A layout that replaces a released one keeps its die and core instead.
+if {$outline_def ne ""} {
+    set outline [def_outline $outline_def]
+    lassign [dict get $outline core] core_x0 core_y0 core_x1 core_y1
+    lassign [dict get $outline die] die_x0 die_y0 die_x1 die_y1
+    if {$die_x0 != 0 || $die_y0 != 0} {
+        error "floorplan: the die of $outline_def does not start at 0 0"
+    }
+    set core_width [expr {$core_x1 - $core_x0}]
+    set core_height [expr {$core_y1 - $core_y0}]
+    puts "floorplan: die and core of $outline_def"
+}
 puts [format "floorplan: cell area %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $core_width $core_height $die_x1 $die_y1]
 set figures [open [file join $pnr_dir floorplan.txt] w]

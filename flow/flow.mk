@@ -11,7 +11,7 @@ export NETLIST
 export SDC_FILE = $(FLOW_SDC)
 
 TECH_LEF := $(TECH_DIR)/asap7_tech_7m.lef
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/outline.tcl $(FLOW_SETTINGS)
 RUN_STAGE = $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 
 .PHONY: tech floorplan place cts route final views picture
@@ -30,7 +30,7 @@ cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 final: $(PNR_DIR)/projector.gds
 
-$(PNR_DIR)/floorplan.odb: $(NETLIST) $(FLOW_SDC) constraints/func.sdc constraints/common.sdc $(TECH_LEF) $(FLOW_COMMON) \
+$(PNR_DIR)/floorplan.odb: $(NETLIST) $(FLOW_SDC) $(SDC) $(OUTLINE_DEF) $(TECH_LEF) $(FLOW_COMMON) \
 		flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl flow/scan.tcl
 	mkdir -p $(PNR_DIR)
 	$(call RUN_STAGE,floorplan)

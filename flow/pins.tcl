@@ -1,3 +1,8 @@
+if {$outline_def ne ""} {
+    place_pins_from_def $outline_def
+    return
+}
+
 set image_banks [find_bank $image_bank_master g_image_bank]
 set correction_banks [find_bank $correction_bank_master g_correction_bank]
 

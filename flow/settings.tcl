@@ -11,6 +11,7 @@ set tie_high TIEHIx1_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC* ICGx*_ASAP7_75t_R ICGx*_ASAP7_75t_SL}
 
 # FLOORPLAN
+set outline_def ""                      ;# a released layout whose die, core and pins are kept
 set core_utilization 0.48
 set core_aspect 1.25                    ;# width over height
 set core_margin 2.16
@@ -89,4 +90,10 @@ foreach vt {R L SL} {
     foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${base}_ASAP7_75t_$vt
     }
+}
+
+# SPEED GRADE
+# A grade's settings file follows and replaces only the values it changes.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir banks.tcl]
+source [file join $flow_dir outline.tcl]
 
 set platform_dir $::env(PLATFORM_DIR)
 set tech_dir $::env(TECH_DIR)
