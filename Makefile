@@ -74,6 +74,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/eco.mk
+include scripts/grade.mk
 
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
