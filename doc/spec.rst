@@ -876,3 +876,233 @@ Targets
 * At most 522 cells added (twice the estimate above) and no cell moved.
 * Clock insertion at most 350 ps and skew at most 80 ps on the routed ECO.
 * Equivalence of the ECO'd netlist with the synthesized patched RTL.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The accelerator's next memory interface runs LPDDR5X at 9,600 MT/s, and the
+core clock stays one eighth of it. The second grade of the block therefore
+runs ``clk`` at 833 ps at SS, 0.63 V, 100 C with 5% OCV, with hold also at FF.
+It has release 1.1's function, ``CLIPS`` included, in a new layout that drops
+into release 1.0's place on the chip. Its sign-off name is ``projector_1200``.
+All other targets are release 1.0's: the port budgets in picoseconds, ``hclk``
+at 350 MHz, shift at 100 MHz, uncertainty of 30 and 8 ps, ``LANES`` = 16, the
+throughput on the same workload, the read-modify-write and forward latencies,
+the clock tree, the SLVT share, seven layers and the static drop.
+
+Sources
+~~~~~~~
+
+Releases 1.0 and 1.1 stay buildable and signed off as they are, so ``rtl/``,
+``tb/``, ``model/``, ``constraints/`` and ``eco/clips/`` are not edited. The
+grade's RTL is its own tree, ``grade1200/rtl``, started as a copy of release
+1.1's patched sources, so that its history shows each change against release
+1.1. A parameter in ``rtl/`` was not used, because release 1.1's patch would
+then meet changed text and release 1.0 would resynthesize from different
+sources, which moves the ECO's taps. The grade has its own functional
+constraints at 833 ps, whose crossing bound is one core period, and shares the
+port budgets, derates and the shift mode with release 1.0. The testbench is
+release 1.1's: the locked bench with release 1.1's bench patch, unchanged. The
+layout's stage scripts read a grade settings file after release 1.0's, and a
+setting that the grade needs is added with a value that keeps release 1.0's
+build as it was.
+
+Trial at 833 ps
+~~~~~~~~~~~~~~~
+
+Release 1.1's RTL was synthesized unchanged at 833 ps and placed in release
+1.0's die and core with scan flops, clock gates, OCV and uncertainty (the
+record of the trial in ``runs/``). After the flow's repair at placement, 77
+endpoints failed and 396 were within 42 ps (5% of the period):
+
+===========================================  =========  ==========  ============================
+start to end                                 endpoints  worst      kind
+===========================================  =========  ==========  ============================
+lane weight and crossbar value to product          112  -48.7 ps   multiply, no loop
+lane product to the alias combine                   62  -54.1 ps   four products added, no loop
+``tile_rsp_ready`` to the response queue           112  +8.4 ps    port input into logic
+``accumulate_set`` to the line-sum sets             85  +27.3 ps   one-cycle loop
+tile-port bank enable to the stall counter           7  -31.2 ps   counter increment
+decompressor read pointer to the entry index         4  -33.5 ps   entry decode
+clip flags to ``CLIPS``                              5  +1.3 ps    counter increment
+forward selects to ``s8_sum``                        6  +30.1 ps   one-cycle loop
+===========================================  =========  ==========  ============================
+
+The trial confirms the plan's list of places, but not its order. Synthesis
+builds each adder as fast as the clock asks, so the two loops, which have one
+add each, came out with time to spare, and the paths with several adds in
+series (the 16 x 8 multiply and the four-way alias combine) fail. A scan flop
+costs 116 ps of each period at SS (65 ps clock to output and 51 ps setup).
+
+Pipeline
+~~~~~~~~
+
+The multiply takes two stages, and the back pass gets one more stage for the
+alias combine. The forward pass is one stage longer and the back pass two.
+
+=====  ================  ==============================  ======================================
+stage  name              forward entry                   back entry
+=====  ================  ==============================  ======================================
+1-5                      as in release 1.1               as in release 1.1
+6      multiply 1        value times weight bits 3:0     same
+                         and bits 7:4, registered
+7      multiply 2        product, the two parts added    same
+8      accumulate        added into the row's sum set    mirror pair sum, correction read
+                                                         address
+9      combine                                           diagonal pair sum, read data out of
+                                                         the bank
+10     add                                               read data registered, saturating add
+                                                         with same-word forward
+11     write                                             correction write
+=====  ================  ==============================  ======================================
+
+The alias combine adds a slot's own product and those of its mirror, diagonal
+and diagonal-mirror slots. The mirror of the diagonal slot is the diagonal of
+the mirror slot, so the combine is two adds of two terms. Stage 8 forms
+``A[t] = p[t] + m p[MID(t)]``, with ``m`` the entry's mid-plane flag, from two
+neighbouring lanes. Stage 9 forms ``A[t] + d A[DIAG(t)]``, with ``d`` the
+diagonal flag, across the rotation groups.
+
+The correction read address moves with the combine to stage 8. From read
+address to write is then four cycles, stages 8 to 11, within the five-cycle
+limit, with the bank's registered read and the read register inside. An entry's
+read sees every write made before its cycle. The three older entries are at
+stages 9, 10 and 11 when it reads, and the one at stage 11 writes in that same
+cycle, which the register file returns as X. The forward therefore covers three
+entries in flight, as in release 1.1, and the entry at stage 10 takes its
+operand from the youngest of them that hits its word, else from the read data.
+The compares are made at stage 9 and registered as one-hot selects.
+
+Loops
+~~~~~
+
+The saturating add and the line-sum add stay one-cycle loops, because each
+entry adds onto what the entry before it wrote one cycle earlier, and two
+back entries on one word may come in consecutive cycles. Neither takes a
+stage.
+
+* Scatter-add. The forward selects are decoded a stage early, as in release
+  1.1, but into one-hot flops that are copied for every slot, so that a select
+  drives one slot's 32 bits instead of 512. The loop is then an AND-OR of four
+  operands and the 32-bit add with its clamp.
+* Line sums. The set select is decoded a cycle early into one-hot flops copied
+  for the lanes, and a row's first entry selects no set, so its operand is
+  zero. The loop is then an AND-OR over the sets and the add.
+
+The add is not split and the sums are not kept in carry-save form, because the
+trial's loops have time to spare at 833 ps and the early selects give them
+more. Saturation and ``CLIPS`` are therefore exact as in release 1.1. A sum is
+clamped in the cycle of its add, the forwarded operand is always the clamped
+word, and a write counts once when one of its sixteen adds passed
+2^32 - 1. A word held at 2^32 - 1 that gets a non-zero addend passes it again
+and counts again, as in release 1.1.
+
+Units
+~~~~~
+
+=====================  ==========================================================
+unit                   change from release 1.1
+=====================  ==========================================================
+``multiply_lane``      two stages, the product's two parts registered between
+                       them
+``scatter_add``        combine in two stages, read address at stage 8, read
+                       register at stage 10, per-slot one-hot forward selects,
+                       sums and clip flags loaded at stage 10, write at 11
+``line_sum``           products at stage 8, one-hot set selects copied for the
+                       lanes, the first-entry zero folded into them, queue depth
+                       as derived below
+``pass_control``       control pipe to stage 12, the busy term and the clock
+                       gate enables over the new stages, ``CLIPS`` counted at
+                       the new write stage, stall counter fed from a register
+``tile_port``          two-entry output stage, so that ``tile_rsp_ready`` only
+                       selects between registers
+``row_decompressor``   the entry index decode shortened where the trial failed
+``projector``          the new stage signals
+=====================  ==========================================================
+
+The tile port's output stage works as the line sums' drain does. The output
+register and one staging register form a two-entry queue, a beat is taken
+from the response buffer while the queue has room as registered, and
+``tile_rsp_ready`` selects only which register loads. No beat is dropped when
+``tile_rsp_ready`` falls with both entries full.
+
+Line-sum queue depth
+~~~~~~~~~~~~~~~~~~~~
+
+A sum set is held from its row's first issue until its last beat is taken. In
+release 1.1 that is 12 cycles beyond the row, and the grade's extra multiply
+stage makes it 13. The drain takes four beats a row, one a cycle, so rows of
+fewer than four entries queue their sets behind each other. For the bench's
+rows of 5, 5, 4, 1 and 4 entries followed by a long row, the long row's first
+issue finds four sets held at a hold of 12 to 14 cycles and five at 15. Five
+sets therefore keep the forward pass at one entry a cycle in the grade, with
+one cycle of hold in hand, and four sets would stall it. The depth stays five.
+The bench's workload and short-row runs are the check, with the forward figure
+at 1.0.
+
+Sizes
+~~~~~
+
+=================================  =========  ===================================
+item                               flops      note
+=================================  =========  ===================================
+multiply parts                     640        16 lanes x 40 bits
+mirror pair sums                   400        16 x 25 bits
+forward selects                    64         16 slots x 4
+line-sum set selects               about 80   copies for the lanes
+tile port output stage             about 260  two 128-bit entries
+control pipe and counters          about 60
+total                              about 1,500
+=================================  =========  ===================================
+
+With their adders and the scan swap, the grade comes to about 43,000 cells
+before layout and about 50,000 after repair, and 500 spare cells on top.
+
+Floorplan and power
+~~~~~~~~~~~~~~~~~~~
+
+The die (166.32 x 133.92 um), core (162.0 x 129.6 um), pins and pin order are
+taken from release 1.0's final DEF, and the core is not sized from synthesis.
+The M7 straps are the supply pins and stay as release 1.0's. Release 1.1's
+cells at 833 ps start at 48.2% of the core (trial), and the grade at about 51%.
+The banks keep release 1.0's places, since no path of the trial runs to a bank.
+The M5 and M6 straps stay as release 1.0's. The drop scales with the power: at
+1.2 GHz the logic's switching power rises by 14% and the bank estimates are
+4.6 and 6.9 mW, which gives about 165 mW and 2.5% a rail.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 1.0's, from the south-west pin through the trunk and the
+centre buffer, with the gates copied to the leaves. About 1,500 more flops add
+a few leaves. Insertion is expected near release 1.0's 301 ps and skew near
+28 ps, within 350 and 80 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the cells are spares for later metal-only fixes. They are created
+after global placement, spread evenly over the logic areas, with their inputs
+tied, and placed and legalized with the rest. The gates are dont_touch. The
+spare flops stay free, so that the tree builder gives them a clock leaf, and
+are kept out of the scan chains. The mix, count and spacing are in the
+integration notes, and a picture shows them.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The port delays are release 1.0's in picoseconds, so less of the period is left
+in the block.
+
+===============================  ========  ===================
+ports                            delay     left in the block
+===============================  ========  ===================
+``row_*``                        430 ps    373 ps
+``ratio_*``, ``sum_*``           380 ps    423 ps
+``tile_*``                       475 ps    328 ps
+``ahb_*``                        1.4 ns    1427 ps
+===============================  ========  ===================
+
+Inputs are registered at the edge and outputs come from flops, as in release
+1.0, so each port path is one cell and wire. Placed timing at SS must be
+within 5% of the period (worst slack at least -42 ps) before detailed routing.

@@ -4,7 +4,7 @@ GRADE_1200_DESIGN := $(GRADE_1200_DIR)/design.json
 GRADE_1200_CONFIG := signoff/projector_1200.toml
 GRADE_1200_MAKE = $(MAKE) GRADE=1200
 
-.PHONY: grade-design grade-synth grade-place grade-final
+.PHONY: grade-design grade-synth grade-place grade-final path-classes
 
 # DESIGN DESCRIPTION
 # The grade's own sources with release 1.1's patched bench and model, which
@@ -27,3 +27,15 @@ grade-place:
 
 grade-final:
 	$(GRADE_1200_MAKE) final
+
+# PATH CLASSES
+# Setup endpoints within 5% of the period after a stage, grouped by the
+# registers that start and end their worst paths, timed in functional mode
+# with scan_en held, as sign-off times them. Run with GRADE=1200.
+CLASS_STAGE ?= place
+CLASS_MARGIN_PS ?= 42
+
+path-classes: $(PNR_DIR)/$(CLASS_STAGE).odb scripts/path_classes.tcl
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_MARGIN_PS=$(CLASS_MARGIN_PS) SDC_FILE=$(FUNC_SDC) \
+	    $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/classes_$(CLASS_STAGE).log scripts/path_classes.tcl > /dev/null
+	grep -E '^(CLASS|worst|tns)' $(PNR_DIR)/classes_$(CLASS_STAGE).log | tee $(PNR_DIR)/classes_$(CLASS_STAGE).txt
