@@ -228,7 +228,7 @@ module row_decompressor #(
 
   reg [GROUP_BITS-1:0]   group_mem [0:DEPTH-1];
   reg [POINTER_BITS-1:0] write_pointer;
-  reg [POINTER_BITS-1:0] read_pointer;
+  reg [DEPTH-1:0]        read_select;     // one-hot read pointer
   reg [COUNT_BITS-1:0]   group_count;
 
   wire group_pop;
@@ -241,13 +241,13 @@ module row_decompressor #(
   always @(posedge clk) begin
     if (!core_rst_n) begin
       write_pointer <= {POINTER_BITS{1'b0}};
-      read_pointer <= {POINTER_BITS{1'b0}};
+      read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
       group_count <= {COUNT_BITS{1'b0}};
     end else begin
       if (group_push)
         write_pointer <= (write_pointer == LAST_POINTER) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
       if (group_pop)
-        read_pointer <= (read_pointer == LAST_POINTER) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       group_count <= group_count + {{(COUNT_BITS-1){1'b0}}, group_push} - {{(COUNT_BITS-1){1'b0}}, group_pop};
     end
   end
@@ -275,12 +275,12 @@ module row_decompressor #(
   reg [GROUP_BITS-1:0] head;
   integer entry;
 
-  // A plain index would read past the end when DEPTH is not a power of two.
+  // The head is an AND-OR over the one-hot pointer, so that no pointer decode
+  // stands in front of the entry index, whose add is a one-cycle loop.
   always @(*) begin
-    head = group_mem[0];
-    for (entry = 1; entry < DEPTH; entry = entry + 1) begin
-      if (read_pointer == entry[POINTER_BITS-1:0])
-        head = group_mem[entry];
+    head = {GROUP_BITS{1'b0}};
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+      head = head | ({GROUP_BITS{read_select[entry]}} & group_mem[entry]);
     end
   end
 
