@@ -6,15 +6,15 @@ module line_sum #(
   input                  clk,
   input                  core_rst_n,
   input                  scan_en,
-  input                  s5_valid,
-  input                  s5_back,
-  input                  s5_half,
   input                  s6_valid,
   input                  s6_back,
-  input                  s6_first,
-  input                  s6_last,
   input                  s6_half,
-  input  [LANES*24-1:0]  s6_product,
+  input                  s7_valid,
+  input                  s7_back,
+  input                  s7_first,
+  input                  s7_last,
+  input                  s7_half,
+  input  [LANES*24-1:0]  s7_product,
   input                  sum_claim,
   output                 set_free,
   output [127:0]         sum_data,
@@ -49,8 +49,8 @@ module line_sum #(
   reg  [511:0]        drain_vector;
   wire [LANES*32-1:0] next_sum;
 
-  assign accumulate = s6_valid & ~s6_back;
-  assign close = accumulate & s6_last & ((LANES == 16) | s6_half);
+  assign accumulate = s7_valid & ~s7_back;
+  assign close = accumulate & s7_last & ((LANES == 16) | s7_half);
   assign accumulate_set_next = !close ? accumulate_set : (accumulate_set == SETS - 1) ? 3'd0 : accumulate_set + 3'd1;
 
   // DRAIN
@@ -127,8 +127,8 @@ module line_sum #(
 
       wire [31:0] current;
 
-      assign current = s6_half ? accumulate_vector[32*HIGH+31:32*HIGH] : accumulate_vector[32*lane+31:32*lane];
-      assign next_sum[32*lane+31:32*lane] = (s6_first ? 32'd0 : current) + {8'd0, s6_product[24*lane+23:24*lane]};
+      assign current = s7_half ? accumulate_vector[32*HIGH+31:32*HIGH] : accumulate_vector[32*lane+31:32*lane];
+      assign next_sum[32*lane+31:32*lane] = (s7_first ? 32'd0 : current) + {8'd0, s7_product[24*lane+23:24*lane]};
     end
   endgenerate
 
@@ -147,13 +147,13 @@ module line_sum #(
         reg                enable_q;
         reg [LANES*32-1:0] sums;
 
-        assign half_match = (GROUPS == 1) ? 1'b1 : ((group == 1) ? s5_half : ~s5_half);
+        assign half_match = (GROUPS == 1) ? 1'b1 : ((group == 1) ? s6_half : ~s6_half);
 
         always @(posedge clk) begin
           if (!core_rst_n) begin
             enable_q <= 1'b0;
           end else begin
-            enable_q <= s5_valid & ~s5_back & half_match & (accumulate_set_next == SET_INDEX);
+            enable_q <= s6_valid & ~s6_back & half_match & (accumulate_set_next == SET_INDEX);
           end
         end
 

@@ -1,4 +1,4 @@
-// Entry issue, the control pipe to stage 9, bank hand-over and the counters.
+// Entry issue, the control pipe to stage 11, bank hand-over and the counters.
 module pass_control #(
   parameter LANES = 16
 ) (
@@ -38,44 +38,45 @@ module pass_control #(
   output        s4_last,
   output        s4_half,
   output [7:0]  s4_weight,
-  output        s5_valid,
-  output        s5_back,
-  output        s5_half,
-  output [6:0]  s5_word,
   output        s6_valid,
   output        s6_back,
-  output        s6_first,
-  output        s6_last,
   output        s6_half,
   output [6:0]  s6_word,
   output        s7_valid,
   output        s7_back,
+  output        s7_first,
+  output        s7_last,
   output        s7_half,
   output [6:0]  s7_word,
-  output        s8_valid,
-  output        s8_back,
-  output        s8_half,
   output [6:0]  s8_word,
   output        s9_valid,
   output        s9_back,
   output        s9_half,
   output [6:0]  s9_word,
+  output        s10_valid,
+  output        s10_back,
+  output        s10_half,
+  output [6:0]  s10_word,
+  output        s11_valid,
+  output        s11_back,
+  output        s11_half,
+  output [6:0]  s11_word,
   output        lane_clock_enable,
   output        scatter_clock_enable,
   output [31:0] count_rows,
   output [31:0] count_entries,
   output [31:0] count_stalls,
-  input         s8_clipped,
+  input         s10_clipped,
   output [31:0] count_clips
 );
 
-  // Pipe registers by stage, index 1 to 9. Stage K's register feeds stage K+1.
-  reg  [9:1]  valid;
-  reg  [9:1]  back;
-  wire [9:1]  half;
-  reg  [6:1]  first;
-  reg  [8:1]  last;
-  reg  [62:0] word;             // stage K at [7K-1:7K-7]
+  // Pipe registers by stage, index 1 to 11. Stage K's register feeds stage K+1.
+  reg  [11:1] valid;
+  reg  [11:1] back;
+  wire [11:1] half;
+  reg  [7:1]  first;
+  reg  [10:1] last;
+  reg  [76:0] word;             // stage K at [7K-1:7K-7]
   reg  [31:0] weight;           // stage K at [8K-1:8K-8]
   reg  [3:0]  slot;
   reg  [15:0] mask;
@@ -106,10 +107,10 @@ module pass_control #(
   generate
     if (LANES == 16) begin : g_whole
       assign second_half = 1'b0;
-      assign half = 9'd0;
+      assign half = 11'd0;
     end else begin : g_halves
-      reg       half_q;
-      reg [9:1] half_pipe;
+      reg        half_q;
+      reg [11:1] half_pipe;
 
       always @(posedge clk) begin
         if (!core_rst_n) begin
@@ -120,7 +121,7 @@ module pass_control #(
       end
 
       always @(posedge clk) begin
-        half_pipe <= {half_pipe[8:1], half_q};
+        half_pipe <= {half_pipe[10:1], half_q};
       end
 
       assign second_half = half_q;
@@ -140,17 +141,17 @@ module pass_control #(
   // CONTROL PIPE
   always @(posedge clk) begin
     if (!core_rst_n) begin
-      valid <= 9'd0;
+      valid <= 11'd0;
     end else begin
-      valid <= {valid[8:1], issue};
+      valid <= {valid[10:1], issue};
     end
   end
 
   always @(posedge clk) begin
-    back <= {back[8:1], ent_back};
-    first <= {first[5:1], ent_first};
-    last <= {last[7:1], ent_last};
-    word <= {word[55:0], ent_index[10:4]};
+    back <= {back[10:1], ent_back};
+    first <= {first[6:1], ent_first};
+    last <= {last[9:1], ent_last};
+    word <= {word[69:0], ent_index[10:4]};
     weight <= {weight[23:0], ent_weight};
     slot <= ent_index[3:0];
     mask <= ent_mask;
@@ -158,8 +159,8 @@ module pass_control #(
 
   // BANK HAND-OVER AND CONFIGURATION
   // The banks go to the tile port, and a pending register write is applied,
-  // only between rows with nothing left in stages 1 to 8.
-  assign busy = |valid[8:1];
+  // only between rows with nothing left in stages 1 to 10.
+  assign busy = |valid[10:1];
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -185,8 +186,8 @@ module pass_control #(
       lane_gate_q <= 1'b0;
       scatter_gate_q <= 1'b0;
     end else begin
-      lane_gate_q <= issue | (|valid[4:1]);
-      scatter_gate_q <= |(valid[8:4] & back[8:4]);
+      lane_gate_q <= issue | (|valid[5:1]);
+      scatter_gate_q <= |(valid[10:5] & back[10:5]);
     end
   end
 
@@ -196,15 +197,15 @@ module pass_control #(
   // Each gate must close one cycle after its stages have emptied. The ports
   // cannot show a gate left open, so these assertions are its only check.
   lanes_idle_gated : assert property (@(posedge clk) disable iff (!core_rst_n)
-    !issue && !(|valid[4:1]) |=> !lane_gate_q);
+    !issue && !(|valid[5:1]) |=> !lane_gate_q);
 
   scatter_idle_gated : assert property (@(posedge clk) disable iff (!core_rst_n)
-    !(|(valid[8:4] & back[8:4])) |=> !scatter_gate_q);
+    !(|(valid[10:5] & back[10:5])) |=> !scatter_gate_q);
 
   // COUNTERS
-  assign forward_done = valid[6] & ~back[6] & last[6] & ((LANES == 16) | half[6]);
-  assign back_done = valid[8] & back[8] & last[8] & ((LANES == 16) | half[8]);
-  assign clip_write = valid[8] & back[8] & ((LANES == 16) | half[8]) & s8_clipped;
+  assign forward_done = valid[7] & ~back[7] & last[7] & ((LANES == 16) | half[7]);
+  assign back_done = valid[10] & back[10] & last[10] & ((LANES == 16) | half[10]);
+  assign clip_write = valid[10] & back[10] & ((LANES == 16) | half[10]) & s10_clipped;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -243,27 +244,28 @@ module pass_control #(
   assign s4_last = last[4];
   assign s4_half = half[4];
   assign s4_weight = weight[31:24];
-  assign s5_valid = valid[5];
-  assign s5_back = back[5];
-  assign s5_half = half[5];
-  assign s5_word = word[34:28];
   assign s6_valid = valid[6];
   assign s6_back = back[6];
-  assign s6_first = first[6];
-  assign s6_last = last[6];
   assign s6_half = half[6];
   assign s6_word = word[41:35];
   assign s7_valid = valid[7];
   assign s7_back = back[7];
+  assign s7_first = first[7];
+  assign s7_last = last[7];
   assign s7_half = half[7];
   assign s7_word = word[48:42];
-  assign s8_valid = valid[8];
-  assign s8_back = back[8];
-  assign s8_half = half[8];
   assign s8_word = word[55:49];
   assign s9_valid = valid[9];
   assign s9_back = back[9];
   assign s9_half = half[9];
   assign s9_word = word[62:56];
+  assign s10_valid = valid[10];
+  assign s10_back = back[10];
+  assign s10_half = half[10];
+  assign s10_word = word[69:63];
+  assign s11_valid = valid[11];
+  assign s11_back = back[11];
+  assign s11_half = half[11];
+  assign s11_word = word[76:70];
 
 endmodule

@@ -63,7 +63,7 @@ module projector #(
   wire [31:0]    count_entries;
   wire [31:0]    count_stalls;
   wire [31:0]    count_clips;
-  wire           s8_clipped;
+  wire           s10_clipped;
 
   // QUEUES AND TILE PORT
   wire           set_free;
@@ -100,28 +100,29 @@ module projector #(
   wire           s4_last;
   wire           s4_half;
   wire [7:0]     s4_weight;
-  wire           s5_valid;
-  wire           s5_back;
-  wire           s5_half;
-  wire [6:0]     s5_word;
   wire           s6_valid;
   wire           s6_back;
-  wire           s6_first;
-  wire           s6_last;
   wire           s6_half;
   wire [6:0]     s6_word;
   wire           s7_valid;
   wire           s7_back;
+  wire           s7_first;
+  wire           s7_last;
   wire           s7_half;
   wire [6:0]     s7_word;
-  wire           s8_valid;
-  wire           s8_back;
-  wire           s8_half;
   wire [6:0]     s8_word;
   wire           s9_valid;
   wire           s9_back;
   wire           s9_half;
   wire [6:0]     s9_word;
+  wire           s10_valid;
+  wire           s10_back;
+  wire           s10_half;
+  wire [6:0]     s10_word;
+  wire           s11_valid;
+  wire           s11_back;
+  wire           s11_half;
+  wire [6:0]     s11_word;
 
   // DATAPATH
   wire [255:0]        image_rdata;
@@ -130,7 +131,7 @@ module projector #(
   wire [LANES*4-1:0]  s4_select;
   wire [LANES-1:0]    s5_lane_on;
   wire [LANES*16-1:0] s5_value;
-  wire [LANES*24-1:0] s6_product;
+  wire [LANES*24-1:0] s7_product;
   wire                correction_ren;
   wire [6:0]          correction_raddr;
   wire                correction_wen;
@@ -250,34 +251,35 @@ module projector #(
     .s4_last              (s4_last),
     .s4_half              (s4_half),
     .s4_weight            (s4_weight),
-    .s5_valid             (s5_valid),
-    .s5_back              (s5_back),
-    .s5_half              (s5_half),
-    .s5_word              (s5_word),
     .s6_valid             (s6_valid),
     .s6_back              (s6_back),
-    .s6_first             (s6_first),
-    .s6_last              (s6_last),
     .s6_half              (s6_half),
     .s6_word              (s6_word),
     .s7_valid             (s7_valid),
     .s7_back              (s7_back),
+    .s7_first             (s7_first),
+    .s7_last              (s7_last),
     .s7_half              (s7_half),
     .s7_word              (s7_word),
-    .s8_valid             (s8_valid),
-    .s8_back              (s8_back),
-    .s8_half              (s8_half),
     .s8_word              (s8_word),
     .s9_valid             (s9_valid),
     .s9_back              (s9_back),
     .s9_half              (s9_half),
     .s9_word              (s9_word),
+    .s10_valid            (s10_valid),
+    .s10_back             (s10_back),
+    .s10_half             (s10_half),
+    .s10_word             (s10_word),
+    .s11_valid            (s11_valid),
+    .s11_back             (s11_back),
+    .s11_half             (s11_half),
+    .s11_word             (s11_word),
     .lane_clock_enable    (lane_clock_enable),
     .scatter_clock_enable (scatter_clock_enable),
     .count_rows           (count_rows),
     .count_entries        (count_entries),
     .count_stalls         (count_stalls),
-    .s8_clipped           (s8_clipped),
+    .s10_clipped          (s10_clipped),
     .count_clips          (count_clips)
   );
 
@@ -375,7 +377,7 @@ module projector #(
         .s5_value   (s5_value[16*lane+15:16*lane]),
         .s4_weight  (s4_weight),
         .s5_lane_on (s5_lane_on[lane]),
-        .s6_product (s6_product[24*lane+23:24*lane])
+        .s7_product (s7_product[24*lane+23:24*lane])
       );
     end
   endgenerate
@@ -390,15 +392,15 @@ module projector #(
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .scan_en    (scan_en),
-    .s5_valid   (s5_valid),
-    .s5_back    (s5_back),
-    .s5_half    (s5_half),
     .s6_valid   (s6_valid),
     .s6_back    (s6_back),
-    .s6_first   (s6_first),
-    .s6_last    (s6_last),
     .s6_half    (s6_half),
-    .s6_product (s6_product),
+    .s7_valid   (s7_valid),
+    .s7_back    (s7_back),
+    .s7_first   (s7_first),
+    .s7_last    (s7_last),
+    .s7_half    (s7_half),
+    .s7_product (s7_product),
     .sum_claim  (sum_claim),
     .set_free   (set_free),
     .sum_data   (sum_data),
@@ -436,31 +438,32 @@ module projector #(
     .clk              (scatter_clk),
     .diag_map         (diag_map),
     .mid_map          (mid_map),
-    .s5_valid         (s5_valid),
-    .s5_back          (s5_back),
-    .s5_half          (s5_half),
-    .s5_word          (s5_word),
     .s6_word          (s6_word),
     .s7_valid         (s7_valid),
     .s7_back          (s7_back),
     .s7_half          (s7_half),
     .s7_word          (s7_word),
-    .s8_valid         (s8_valid),
-    .s8_back          (s8_back),
-    .s8_half          (s8_half),
     .s8_word          (s8_word),
     .s9_valid         (s9_valid),
     .s9_back          (s9_back),
     .s9_half          (s9_half),
     .s9_word          (s9_word),
-    .s6_product       (s6_product),
+    .s10_valid        (s10_valid),
+    .s10_back         (s10_back),
+    .s10_half         (s10_half),
+    .s10_word         (s10_word),
+    .s11_valid        (s11_valid),
+    .s11_back         (s11_back),
+    .s11_half         (s11_half),
+    .s11_word         (s11_word),
+    .s7_product       (s7_product),
     .correction_rdata (correction_rdata),
     .correction_ren   (correction_ren),
     .correction_raddr (correction_raddr),
     .correction_wen   (correction_wen),
     .correction_waddr (correction_waddr),
     .correction_wdata (correction_wdata),
-    .s8_clipped       (s8_clipped)
+    .s10_clipped      (s10_clipped)
   );
 
   // TILE PORT
