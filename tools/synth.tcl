@@ -42,7 +42,16 @@ set_keep_registers
 # DESIGN
 read_rtl -top projector -parameter LANES=$lanes {*}$rtl_files
 link_design projector
-read_sdc -read_dir /opt/signoff $sdc
+# The grade's constraints source the shared ones from constraints/, which
+# the reader may open only when named here.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
+
+# AIM
+# A grade whose layout loses more to wires than the estimate foresees builds
+# for a share of its period (SYNTH_AIM), so that the adders keep that margin.
+if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
+    set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
 
 # SYNTHESIS
 set_thread_count 4
