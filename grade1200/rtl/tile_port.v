@@ -28,11 +28,11 @@ module tile_port (
 
   localparam REQUEST_BITS = 1 + 10 + 128;
 
-  // Both queues hold three entries, and the response queue has the output register in front.
   localparam [2:0] REQUEST_DEPTH = 3'd3;
-  localparam [1:0] QUEUE_LAST = 2'd2;
+  localparam [1:0] REQUEST_LAST = 2'd2;
 
   // A read holds one credit from its issue until its response leaves the output register.
+  // The output stage and the response buffer hold two beats each, which covers the credits.
   localparam [2:0] RESPONSE_CREDITS = 3'd4;
 
   localparam [1:0] KIND_LOW = 2'd0;     // first image word, held for the second
@@ -84,9 +84,9 @@ module tile_port (
       request_count <= 2'd0;
     end else begin
       if (request_take)
-        request_write_pointer <= (request_write_pointer == QUEUE_LAST) ? 2'd0 : request_write_pointer + 2'd1;
+        request_write_pointer <= (request_write_pointer == REQUEST_LAST) ? 2'd0 : request_write_pointer + 2'd1;
       if (request_pop)
-        request_read_pointer <= (request_read_pointer == QUEUE_LAST) ? 2'd0 : request_read_pointer + 2'd1;
+        request_read_pointer <= (request_read_pointer == REQUEST_LAST) ? 2'd0 : request_read_pointer + 2'd1;
       request_count <= request_count + {1'b0, request_take} - {1'b0, request_pop};
     end
   end
@@ -289,20 +289,20 @@ module tile_port (
 
   wire response_push = data_tag_valid & (data_tag_kind != KIND_LOW);
 
-  // RESPONSE QUEUE
+  // RESPONSE BUFFER
 
-  reg         response_valid_q;
-  reg [127:0] response_data_q;
-  reg [127:0] response_mem [0:2];
-  reg [1:0]   response_write_pointer;
-  reg [1:0]   response_read_pointer;
+  reg [127:0] response_mem [0:1];
+  reg         response_write_pointer;
+  reg         response_read_pointer;
   reg [1:0]   response_count;
+  reg         response_valid_q;
+  reg         staged_valid;
 
-  wire output_free = !response_valid_q | tile_rsp_ready;
   wire response_queued = response_count != 2'd0;
-  wire response_unload = output_free & response_queued;
-  wire response_store = response_push & !(output_free & !response_queued);
-  wire response_leave = response_valid_q & tile_rsp_ready;
+  wire stage_room = !staged_valid;
+  wire response_take = stage_room & (response_queued | response_push);
+  wire response_unload = stage_room & response_queued;
+  wire response_store = response_push & (response_queued | !stage_room);
 
   always @(posedge gated_clk) begin
     if (response_store)
@@ -311,36 +311,50 @@ module tile_port (
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
-      response_write_pointer <= 2'd0;
-      response_read_pointer <= 2'd0;
+      response_write_pointer <= 1'b0;
+      response_read_pointer <= 1'b0;
       response_count <= 2'd0;
-      response_valid_q <= 1'b0;
     end else begin
       if (response_store)
-        response_write_pointer <= (response_write_pointer == QUEUE_LAST) ? 2'd0 : response_write_pointer + 2'd1;
+        response_write_pointer <= !response_write_pointer;
       if (response_unload)
-        response_read_pointer <= (response_read_pointer == QUEUE_LAST) ? 2'd0 : response_read_pointer + 2'd1;
+        response_read_pointer <= !response_read_pointer;
       response_count <= response_count + {1'b0, response_store} - {1'b0, response_unload};
-      if (output_free)
-        response_valid_q <= response_queued | response_push;
     end
   end
 
-  reg [127:0] response_head;
+  wire [127:0] response_head = response_read_pointer ? response_mem[1] : response_mem[0];
+  wire [127:0] response_next = response_queued ? response_head : response_in;
 
-  always @(*) begin
-    case (response_read_pointer)
-      2'd0:    response_head = response_mem[0];
-      2'd1:    response_head = response_mem[1];
-      default: response_head = response_mem[2];
-    endcase
+  // OUTPUT STAGE
+  // The output register and one staging register form a two-entry queue. A beat moves in
+  // while the staging register is free as registered, from the buffer or, when that is
+  // empty, straight from the read data. tile_rsp_ready, which arrives late in the cycle,
+  // then only selects between registers.
+
+  reg [127:0] response_data_q;
+  reg [127:0] staged_data;
+
+  wire output_load = !response_valid_q | tile_rsp_ready;
+  wire response_leave = response_valid_q & tile_rsp_ready;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      response_valid_q <= 1'b0;
+      staged_valid <= 1'b0;
+    end else if (output_load) begin
+      response_valid_q <= staged_valid | response_take;
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= staged_valid | response_take;
+    end
   end
 
   always @(posedge clk) begin
-    if (response_unload)
-      response_data_q <= response_head;
-    else if (output_free & response_push)
-      response_data_q <= response_in;
+    if (response_take & response_valid_q)
+      staged_data <= response_next;
+    if (output_load & (staged_valid | response_take))
+      response_data_q <= staged_valid ? staged_data : response_next;
   end
 
   always @(posedge clk) begin
