@@ -6,15 +6,15 @@ module line_sum #(
   input                  clk,
   input                  core_rst_n,
   input                  scan_en,
-  input                  s5_valid,
-  input                  s5_back,
-  input                  s5_half,
   input                  s6_valid,
   input                  s6_back,
-  input                  s6_first,
-  input                  s6_last,
   input                  s6_half,
-  input  [LANES*24-1:0]  s6_product,
+  input                  s7_valid,
+  input                  s7_back,
+  input                  s7_first,
+  input                  s7_last,
+  input                  s7_half,
+  input  [LANES*24-1:0]  s7_product,
   input                  sum_claim,
   output                 set_free,
   output [127:0]         sum_data,
@@ -22,9 +22,11 @@ module line_sum #(
   input                  sum_ready
 );
 
-  localparam GROUPS = 16 / LANES;
+  localparam GROUPS  = 16 / LANES;
+  localparam SELECTS = SETS * GROUPS;
 
   reg  [2:0]          accumulate_set;
+  reg                 row_start;        // the next forward entry on s7 starts a row
   reg  [2:0]          claimed;          // claimed at issue, not yet drained
   reg  [2:0]          closed;           // last entry added, not yet drained
   reg  [2:0]          drain_set;
@@ -36,8 +38,11 @@ module line_sum #(
   reg  [127:0]        sum_data_q;
 
   wire                accumulate;
+  wire                entry_done;
   wire                close;
+  wire                row_start_next;
   wire [2:0]          accumulate_set_next;
+  wire [SELECTS-1:0]  select_next;
   wire [2:0]          claimed_next;
   wire                load;
   wire [127:0]        beat;
@@ -45,13 +50,31 @@ module line_sum #(
   wire                take;
   wire                drained;
   wire [512*SETS-1:0] storage;
-  reg  [511:0]        accumulate_vector;
   reg  [511:0]        drain_vector;
   wire [LANES*32-1:0] next_sum;
 
-  assign accumulate = s6_valid & ~s6_back;
-  assign close = accumulate & s6_last & ((LANES == 16) | s6_half);
+  assign accumulate = s7_valid & ~s7_back;
+  assign entry_done = accumulate & ((LANES == 16) | s7_half);
+  assign close = entry_done & s7_last;
   assign accumulate_set_next = !close ? accumulate_set : (accumulate_set == SETS - 1) ? 3'd0 : accumulate_set + 3'd1;
+
+  // ROW START
+  // An entry is known to start a row one cycle before s7_first shows it,
+  // because the forward entry before it closed the last row. s7_first is
+  // only checked against this. With eight lanes both halves of a first
+  // entry start their half.
+  assign row_start_next = close | (row_start & ~entry_done);
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      row_start <= 1'b1;
+    end else begin
+      row_start <= row_start_next;
+    end
+  end
+
+  first_inferred : assert property (@(posedge clk) disable iff (!core_rst_n)
+    accumulate |-> (s7_first == row_start));
 
   // DRAIN
   // The output register and one staging register form a two-entry queue.
@@ -104,31 +127,42 @@ module line_sum #(
   assign sum_valid = sum_valid_q;
   assign sum_data = sum_data_q;
 
-  // SET SELECT
+  // DRAIN SELECT
   // The select names each set, so that a set number past the last reads
   // zero and never beyond the storage.
   integer index;
 
   always @(*) begin
-    accumulate_vector = 512'd0;
     drain_vector = 512'd0;
     for (index = 0; index < SETS; index = index + 1) begin
-      accumulate_vector = accumulate_vector | ({512{accumulate_set == index}} & storage[512*index +: 512]);
       drain_vector = drain_vector | ({512{drain_set == index}} & storage[512*index +: 512]);
     end
   end
 
   // ACCUMULATE
-  // With eight lanes a lane adds into sum h*8+lane in half h.
+  // Each lane has its own copy of the one-hot selects, loaded a cycle ahead
+  // from the s6 signals, so the loop through the sums is only an AND-OR and
+  // the add. A first entry selects nothing and adds onto zero. With eight
+  // lanes a lane adds into sum h*8+lane in half h.
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-      localparam HIGH = (GROUPS - 1) * LANES + lane;
+      reg [SELECTS-1:0] operand_select;
+      reg [31:0]        current;
+      integer           source;
 
-      wire [31:0] current;
+      always @(posedge clk) begin
+        operand_select <= select_next;
+      end
 
-      assign current = s6_half ? accumulate_vector[32*HIGH+31:32*HIGH] : accumulate_vector[32*lane+31:32*lane];
-      assign next_sum[32*lane+31:32*lane] = (s6_first ? 32'd0 : current) + {8'd0, s6_product[24*lane+23:24*lane]};
+      always @(*) begin
+        current = 32'd0;
+        for (source = 0; source < SELECTS; source = source + 1) begin
+          current = current | ({32{operand_select[source]}} & storage[32*(LANES*source+lane) +: 32]);
+        end
+      end
+
+      assign next_sum[32*lane+31:32*lane] = current + {8'd0, s7_product[24*lane+23:24*lane]};
     end
   endgenerate
 
@@ -143,17 +177,20 @@ module line_sum #(
         localparam [2:0] SET_INDEX = set;
 
         wire               half_match;
+        wire               set_match;
         wire               gated_clk;
         reg                enable_q;
         reg [LANES*32-1:0] sums;
 
-        assign half_match = (GROUPS == 1) ? 1'b1 : ((group == 1) ? s5_half : ~s5_half);
+        assign half_match = (GROUPS == 1) ? 1'b1 : ((group == 1) ? s6_half : ~s6_half);
+        assign set_match = (accumulate_set_next == SET_INDEX) & half_match;
+        assign select_next[GROUPS*set+group] = set_match & ~row_start_next;
 
         always @(posedge clk) begin
           if (!core_rst_n) begin
             enable_q <= 1'b0;
           end else begin
-            enable_q <= s5_valid & ~s5_back & half_match & (accumulate_set_next == SET_INDEX);
+            enable_q <= s6_valid & ~s6_back & set_match;
           end
         end
 
