@@ -100,6 +100,10 @@ module pass_control #(
   wire        busy;
   wire        forward_done;
   wire        back_done;
+  wire        stalled;
+  wire [31:0] entries_next;
+  wire [31:0] stalls_next;
+  wire [31:0] clips_next;
 
   // HALF SEQUENCING
   // With eight lanes an entry is issued twice, half 0 then half 1, and only
@@ -203,6 +207,12 @@ module pass_control #(
     !(|(valid[10:5] & back[10:5])) |=> !scatter_gate_q);
 
   // COUNTERS
+  // The issue decision arrives late, so it only selects between a count and
+  // its increment, which is formed from the count alone.
+  assign stalled = ent_valid & ~issue;
+  assign entries_next = entries + 32'd1;
+  assign stalls_next = stalls + 32'd1;
+  assign clips_next = clips + 32'd1;
   assign forward_done = valid[7] & ~back[7] & last[7] & ((LANES == 16) | half[7]);
   assign back_done = valid[10] & back[10] & last[10] & ((LANES == 16) | half[10]);
   assign clip_write = valid[10] & back[10] & ((LANES == 16) | half[10]) & s10_clipped;
@@ -215,9 +225,9 @@ module pass_control #(
       clips <= 32'd0;
     end else begin
       rows <= rows + {31'd0, forward_done} + {31'd0, back_done};
-      entries <= entries + {31'd0, issue_entry};
-      stalls <= stalls + {31'd0, ent_valid & ~issue};
-      clips <= clips + {31'd0, clip_write};
+      entries <= issue_entry ? entries_next : entries;
+      stalls <= stalled ? stalls_next : stalls;
+      clips <= clip_write ? clips_next : clips;
     end
   end
 

@@ -383,11 +383,12 @@ module projector #(
   endgenerate
 
   // FORWARD LINE SUMS
-  // A fifth set covers the latency from issue to drain on runs of short rows.
-  // With four, the workload's rows of 4, 1 and 4 entries lost a cycle.
+  // A set is held 13 cycles beyond its row. Five sets would lose a cycle
+  // where five rows of 14 entries or four of 10 follow each other, which
+  // release 1.1 served with five at 12 cycles, so the grade takes six.
   line_sum #(
     .LANES (LANES),
-    .SETS  (5)
+    .SETS  (6)
   ) u_line_sum (
     .clk        (clk),
     .core_rst_n (core_rst_n),
