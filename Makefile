@@ -50,6 +50,11 @@ override VIEWS_DIR := $(GRADE_DIR)/views
 FLOW_SETTINGS := $(GRADE_SRC)/flow/settings.tcl
 OUTLINE_DEF := $(BUILD)/pnr/projector.def
 export FLOW_SETTINGS OUTLINE_DEF
+
+# Synthesis builds for 92% of the period. At 100% the placed adders lost up
+# to 50 ps to wires that the estimate does not foresee (runs/trial_1200.rst).
+SYNTH_AIM := 0.92
+export SYNTH_AIM
 endif
 
 ECO ?=

@@ -13,8 +13,10 @@ if {$::clock_tree_built} {
 }
 if {$stage in {place cts}} {
     estimate_parasitics -placement
-} else {
+} elseif {$stage eq "global_route"} {
     estimate_parasitics -global_routing
+} else {
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 }
 
 proc register_group {pin} {
