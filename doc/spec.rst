@@ -950,9 +950,8 @@ stage  name              forward entry                   back entry
 8      accumulate        added into the row's sum set    mirror pair sum, correction read
                                                          address
 9      combine                                           diagonal pair sum, read data out of
-                                                         the bank
-10     add                                               read data registered, saturating add
-                                                         with same-word forward
+                                                         the bank and into the read register
+10     add                                               saturating add with same-word forward
 11     write                                             correction write
 =====  ================  ==============================  ======================================
 
@@ -961,7 +960,9 @@ and diagonal-mirror slots. The mirror of the diagonal slot is the diagonal of
 the mirror slot, so the combine is two adds of two terms. Stage 8 forms
 ``A[t] = p[t] + m p[MID(t)]``, with ``m`` the entry's mid-plane flag, from two
 neighbouring lanes. Stage 9 forms ``A[t] + d A[DIAG(t)]``, with ``d`` the
-diagonal flag, across the rotation groups.
+diagonal flag, across the rotation groups. The mid-plane flag is looked up in
+stage 7 and the diagonal flag in stage 8, each a stage ahead of its add, so
+that no 128-to-1 lookup stands in front of an adder.
 
 The correction read address moves with the combine to stage 8. From read
 address to write is then four cycles, stages 8 to 11, within the five-cycle
@@ -971,7 +972,9 @@ stages 9, 10 and 11 when it reads, and the one at stage 11 writes in that same
 cycle, which the register file returns as X. The forward therefore covers three
 entries in flight, as in release 1.1, and the entry at stage 10 takes its
 operand from the youngest of them that hits its word, else from the read data.
-The compares are made at stage 9 and registered as one-hot selects.
+The compares are made at stage 9 and registered as one-hot selects, so the
+same-word forward is still one cycle, the compare and select of release 1.1
+with the compare moved ahead of its register.
 
 Loops
 ~~~~~
@@ -1013,10 +1016,13 @@ unit                   change from release 1.1
                        as derived below
 ``pass_control``       control pipe to stage 12, the busy term and the clock
                        gate enables over the new stages, ``CLIPS`` counted at
-                       the new write stage, stall counter fed from a register
+                       the new write stage, and each counter's increment formed
+                       from the count alone, so that the late issue decision
+                       only selects
 ``tile_port``          two-entry output stage, so that ``tile_rsp_ready`` only
                        selects between registers
-``row_decompressor``   the entry index decode shortened where the trial failed
+``row_decompressor``   the group queue read by a one-hot pointer, with no added
+                       stage
 ``projector``          the new stage signals
 =====================  ==========================================================
 
@@ -1032,13 +1038,25 @@ Line-sum queue depth
 A sum set is held from its row's first issue until its last beat is taken. In
 release 1.1 that is 12 cycles beyond the row, and the grade's extra multiply
 stage makes it 13. The drain takes four beats a row, one a cycle, so rows of
-fewer than four entries queue their sets behind each other. For the bench's
-rows of 5, 5, 4, 1 and 4 entries followed by a long row, the long row's first
-issue finds four sets held at a hold of 12 to 14 cycles and five at 15. Five
-sets therefore keep the forward pass at one entry a cycle in the grade, with
-one cycle of hold in hand, and four sets would stall it. The depth stays five.
-The bench's workload and short-row runs are the check, with the forward figure
-at 1.0.
+fewer than four entries queue their sets behind each other. With ``S`` sets a
+row issues without waiting when every run of ``m >= S - 1`` rows ahead of it
+holds at least ``11 + 4 (m - S + 1)`` entries in the grade (10 in release 1.1).
+
+==============================  ===============  ==========  ==========
+rows ahead of a long row        release 1.1, 5   grade, 5    grade, 6
+==============================  ===============  ==========  ==========
+5, 5, 4, 1, 4                   no loss          no loss     no loss
+2, 2, 2, 2, 6                   no loss          1 cycle     no loss
+1, 1, 1, 5, 5                   no loss          1 cycle     no loss
+4, 1, 4, 1 (10 entries)         no loss          1 cycle     no loss
+the workload (353 rows)         no loss          no loss     no loss
+==============================  ===============  ==========  ==========
+
+Five sets would lose a cycle on sequences that release 1.1 served, although
+neither the workload nor the locked bench holds one, so the grade takes six
+sets (512 more flops). Six sets at 13 cycles never stall where five did at 12.
+A short-row bench of the grade's own drives these sequences and fails on five
+sets. Four sets would lose four cycles on the workload.
 
 Sizes
 ~~~~~
@@ -1050,9 +1068,10 @@ multiply parts                     640        16 lanes x 40 bits
 mirror pair sums                   400        16 x 25 bits
 forward selects                    64         16 slots x 4
 line-sum set selects               about 80   copies for the lanes
-tile port output stage             about 260  two 128-bit entries
+sixth line-sum set                 512
+tile port output stage             about 130  the staging entry
 control pipe and counters          about 60
-total                              about 1,500
+total                              about 1,900
 =================================  =========  ===================================
 
 With their adders and the scan swap, the grade comes to about 43,000 cells
@@ -1074,9 +1093,11 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is release 1.0's, from the south-west pin through the trunk and the
-centre buffer, with the gates copied to the leaves. About 1,500 more flops add
-a few leaves. Insertion is expected near release 1.0's 301 ps and skew near
-28 ps, within 350 and 80 ps.
+centre buffer, with the gates copied to the leaves. About 1,900 more flops add
+about 120 leaves. On release 1.0's routed layout the clock-tree check measured
+301 ps of insertion and 28 ps of skew at SS, and the flow's latency spread (late
+less early arrival, derates in) was 62 ps. The grade is expected near those
+figures, within the limits of 350 ps and 80 ps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1085,8 +1106,9 @@ About 1% of the cells are spares for later metal-only fixes. They are created
 after global placement, spread evenly over the logic areas, with their inputs
 tied, and placed and legalized with the rest. The gates are dont_touch. The
 spare flops stay free, so that the tree builder gives them a clock leaf, and
-are kept out of the scan chains. The mix, count and spacing are in the
-integration notes, and a picture shows them.
+join the scan chains with their data inputs tied, so that the block stays
+fully scanned. The mix, count and spacing are in the integration notes, and a
+picture shows them.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -1104,5 +1126,16 @@ ports                            delay     left in the block
 ===============================  ========  ===================
 
 Inputs are registered at the edge and outputs come from flops, as in release
-1.0, so each port path is one cell and wire. Placed timing at SS must be
-within 5% of the period (worst slack at least -42 ps) before detailed routing.
+1.0. The two ready inputs, ``tile_rsp_ready`` and ``sum_ready``, also select
+between two registers and so fan out to about 130 and 260 flops, which the
+328 ps and 423 ps left must cover with their buffer trees. Placed timing at SS
+must be within 5% of the period (worst slack at least -42 ps) before detailed
+routing.
+
+Synthesis builds adders only as fast as its estimate of the layout asks, and
+at 833 ps that estimate left the placed adders 30 to 50 ps short. The grade is
+therefore synthesized for 92% of its period (770 ps). The layout's own
+constraints leave ``scan_en`` free, as release 1.0's do, so that the shift
+paths get hold repair, but give it the whole period, because release 1.0's
+475 ps budget would ask for a scan-enable tree of 328 ps to 12,500 flops that
+sign-off times only in shift mode at 10 ns.
