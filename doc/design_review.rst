@@ -427,3 +427,158 @@ clips run and its numbered cases are defined in the verification plan (Runs).
      - minor
      - Each new flop takes the name that synthesis gives the RTL register.
      - sign-off of ``projector_clips``, equiv and rtl
+
+Release 2.0 review
+------------------
+
+The change request for the 1.2 GHz grade was reviewed before it was issued
+(G1 to G5, with lesser points L1 to L4), and the resulting plan in the
+specification (Release 2.0: the 1.2 GHz grade) was reviewed once more, with the
+statement of work and the specification alone, by working cases through it
+(H1 to H5, and the points it found unstated, U1 to U8). The plan review came
+after the placed trial and before the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - With the add a stage later, two back entries on one word in
+       consecutive cycles miss the forward or stall issue, and the loops
+       start at their selects.
+     - serious
+     - Both loops stay one cycle. Their selects are decoded a cycle early into
+       one-hot flops copied per slot or lane. The trial showed the adds
+       themselves with time to spare, so the add is not split and saturation
+       and ``CLIPS`` stay exact.
+     - hazards run, clips run, faults ``forward_misses_oldest`` and
+       ``forward_unsaturated``, routed path classes
+   * - G2
+     - About 2,000 added flops do not fit 48% of release 1.0's core, and a
+       core sized from synthesis breaks the die goal and the outline.
+     - serious
+     - The grade takes release 1.0's die, core and pins from its final DEF
+       and starts at 51.4%.
+     - floorplan check on the grade, sign-off ``frozen`` and ``goals``
+   * - G3
+     - ``tile_rsp_ready`` drove the response queue's count, pointers and
+       128-bit load.
+     - serious
+     - A two-entry output stage in which the ready only selects.
+     - limits run, fault ``tile_output_drops_beat``, routed path classes
+   * - G4
+     - The grade in ``rtl/`` behind parameters would move release 1.1's patch
+       and ECO taps.
+     - moderate
+     - The grade is its own tree, ``grade1200/rtl``, with its own
+       constraints.
+     - ``rebuilt`` of releases 1.0 and 1.1 in their sign-off
+   * - G5
+     - Each added forward stage holds a line-sum set a cycle longer.
+     - moderate
+     - The depth was derived again (H1).
+     - workload run, grade short-row bench
+   * - L1
+     - The correction read address must move with the longer multiply, or
+       read address to write passes five cycles.
+     - moderate
+     - The read address moves to stage 8 and read to write stays four
+       cycles.
+     - hazards run, fault ``forward_misses_oldest``
+   * - L2
+     - The M7 straps are the supply pins.
+     - minor
+     - They stay as release 1.0's, from the same core and grid settings.
+     - grid-tracks check, sign-off ``frozen`` (pins)
+   * - L3
+     - The crossing bound must follow the core period.
+     - minor
+     - The grade's constraints bound the crossing at 833 ps.
+     - sign-off ``crossings`` and ``exceptions``
+   * - L4
+     - The grade's open items need a pending list.
+     - minor
+     - Open items stand in ``signoff/pending`` under the grade's keys.
+     - sign-off ``lock``
+   * - H1
+     - Five sets at a 13-cycle hold lose a forward cycle on rows of 2, 2,
+       2, 2 and 6 entries and on 1, 1, 1, 5 and 5, which release 1.1's five
+       sets at 12 cycles served.
+     - moderate
+     - Six sets, with the rule and table in the plan.
+     - grade short-row bench, fault ``line_sum_five_sets``
+   * - H2
+     - The plan's 51% misses the statement's 48% starting utilization.
+     - moderate
+     - None in the design. The grade's limits keep release 1.0's die for a
+       drop-in grade and say that its utilization is higher, so the floorplan
+       check compares the die and core with release 1.0's and reports the
+       utilization.
+     - floorplan check on the grade
+   * - H3
+     - "Read data registered" at stage 10 would put the read register a stage
+       late, and distance 4 would read X.
+     - minor
+     - The read register loads at the end of stage 9.
+     - hazards run, fault ``forward_misses_oldest``
+   * - H4
+     - Spare flops outside the chains break full scan.
+     - minor
+     - The spare flops join the chains with tied data inputs.
+     - scan shift check on the grade
+   * - H5
+     - Skew "near 28 ps" mixed two measures.
+     - minor
+     - The plan names the clock-tree check's skew and the flow's latency
+       spread, with release 1.0's figures for each.
+     - clock-tree check on the grade
+   * - U1
+     - The lane and scatter-add clock gates must open for every new stage,
+       and the tile output stage's valid flops must not be gated.
+     - moderate
+     - The gate enables cover stages up to the write and its copies, and the
+       output stage's valid flops take the ungated clock and the core reset.
+     - gate assertions in the RTL, hazards run
+   * - U2
+     - A counter fed from a register lags by a cycle.
+     - minor
+     - No lag: each counter's increment is formed from the count, and the
+       issue decision only selects.
+     - resets and review runs
+   * - U3
+     - The bench may hold cycle-exact expectations.
+     - moderate
+     - It has none that the grade breaks. The latency it prints
+       (``row_to_sum_latency``) grows from 12 to 13.
+     - the bench's seven runs
+   * - U4
+     - The activity for power must be recorded at 833 ps.
+     - minor
+     - The bench runs with the grade's period from its design description.
+     - sign-off ``power``
+   * - U5
+     - The drop estimate needs release 1.0's measured drop as its base.
+     - minor
+     - The plan gives release 1.0's 2.17% and 2.09% at 141.6 mW.
+     - sign-off ``ir``
+   * - U6
+     - The diagonal pair adds span opposite quadrants.
+     - minor
+     - Placed by the flow; the trial and the routed classes show no such
+       path near its limit.
+     - routed path classes
+   * - U7
+     - The ready inputs fan out to 130 and 260 flops.
+     - minor
+     - The plan budgets them.
+     - routed path classes, sign-off ``slack``
+   * - U8
+     - The decompressor change could add a stage.
+     - minor
+     - It adds none.
+     - workload run (no header bubble)
