@@ -1085,9 +1085,10 @@ taken from release 1.0's final DEF, and the core is not sized from synthesis.
 The M7 straps are the supply pins and stay as release 1.0's. Release 1.1's
 cells at 833 ps start at 48.2% of the core (trial), and the grade at about 51%.
 The banks keep release 1.0's places, since no path of the trial runs to a bank.
-The M5 and M6 straps stay as release 1.0's. The drop scales with the power: at
-1.2 GHz the logic's switching power rises by 14% and the bank estimates are
-4.6 and 6.9 mW, which gives about 165 mW and 2.5% a rail.
+The M5 and M6 straps stay as release 1.0's. The drop scales with the power.
+Release 1.0 dropped 2.17% on VDD and 2.09% on VSS at 141.6 mW. At 1.2 GHz the
+switching power rises by 14%, the banks' Liberty power with it, and the bank
+estimates are 4.6 and 6.9 mW, which gives about 165 mW and 2.5% a rail.
 
 Clock tree
 ~~~~~~~~~~
