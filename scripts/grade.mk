@@ -39,3 +39,32 @@ path-classes: $(PNR_DIR)/$(CLASS_STAGE).odb scripts/path_classes.tcl
 	CLASS_STAGE=$(CLASS_STAGE) CLASS_MARGIN_PS=$(CLASS_MARGIN_PS) SDC_FILE=$(FUNC_SDC) \
 	    $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/classes_$(CLASS_STAGE).log scripts/path_classes.tcl > /dev/null
 	grep -E '^(CLASS|worst|tns)' $(PNR_DIR)/classes_$(CLASS_STAGE).log | tee $(PNR_DIR)/classes_$(CLASS_STAGE).txt
+
+# SHORT ROWS
+# Forward runs of short rows, each timed against one entry a cycle, on the
+# grade's RTL. The bad case gives a copy of that RTL five line-sum sets and
+# must fail on the sequences that need the sixth.
+SHORT_ROWS_BENCH := $(GRADE_1200_SRC)/tests/short_rows_tb.sv
+SHORT_ROWS_DIR := $(GRADE_1200_DIR)/short_rows
+SHORT_ROWS_RTL := $(addprefix $(GRADE_1200_SRC)/,$(DESIGN_RTL))
+
+.PHONY: grade-short-rows grade-short-rows-bad
+
+grade-short-rows: $(BUILD)/cells/icg.v
+	mkdir -p $(SHORT_ROWS_DIR)
+	$(SIM) $(SIM_FLAGS) --top short_rows_tb $(BUILD)/cells/icg.v $(MODELS) $(SHORT_ROWS_RTL) $(SHORT_ROWS_BENCH) \
+	    > $(SHORT_ROWS_DIR)/sim.log 2>&1 || { tail -20 $(SHORT_ROWS_DIR)/sim.log; exit 1; }
+	grep -E '^(rows|SHORT ROWS|BENCH)' $(SHORT_ROWS_DIR)/sim.log
+	grep -q '^BENCH PASS' $(SHORT_ROWS_DIR)/sim.log
+
+grade-short-rows-bad: $(BUILD)/cells/icg.v
+	rm -rf $(SHORT_ROWS_DIR)/five_sets
+	mkdir -p $(SHORT_ROWS_DIR)/five_sets
+	cp -r $(GRADE_1200_SRC)/rtl $(SHORT_ROWS_DIR)/five_sets/
+	sed -i 's/\.SETS  (6)/.SETS  (5)/' $(SHORT_ROWS_DIR)/five_sets/rtl/projector.v
+	grep -q '\.SETS  (5)' $(SHORT_ROWS_DIR)/five_sets/rtl/projector.v
+	! $(SIM) $(SIM_FLAGS) --top short_rows_tb $(BUILD)/cells/icg.v $(MODELS) \
+	    $(addprefix $(SHORT_ROWS_DIR)/five_sets/,$(DESIGN_RTL)) $(SHORT_ROWS_BENCH) \
+	    > $(SHORT_ROWS_DIR)/five_sets.log 2>&1
+	grep -E '^(rows|SHORT ROWS|BENCH)' $(SHORT_ROWS_DIR)/five_sets.log
+	grep -q '^SHORT ROWS FAIL: rows 16,2,2,2,2,6,32' $(SHORT_ROWS_DIR)/five_sets.log
