@@ -1055,8 +1055,12 @@ the workload (353 rows)         no loss          no loss     no loss
 Five sets would lose a cycle on sequences that release 1.1 served, although
 neither the workload nor the locked bench holds one, so the grade takes six
 sets (512 more flops). Six sets at 13 cycles never stall where five did at 12.
-A short-row bench of the grade's own drives these sequences and fails on five
-sets. Four sets would lose four cycles on the workload.
+A short-row bench of the grade's own (``make grade-short-rows``) drives such
+sequences after a row of 16 entries and fails on five sets, which lose 3 to 7
+cycles on them. Four sets would lose four cycles on the workload. No depth
+serves every sequence, because each row takes four beats of the sum port:
+rows of 2, 2, 2, 2 and 2 entries lose a cycle even with six sets, and so did
+their like in release 1.1.
 
 Sizes
 ~~~~~
