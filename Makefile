@@ -55,6 +55,9 @@ export FLOW_SETTINGS OUTLINE_DEF
 # to 50 ps to wires that the estimate does not foresee (runs/trial_1200.rst).
 SYNTH_AIM := 0.92
 export SYNTH_AIM
+
+# The final database is written from the timing ECO's stage.
+FINAL_SOURCE_STAGE := eco
 endif
 
 ECO ?=

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage route
+load_stage $final_source_stage
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 

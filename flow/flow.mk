@@ -5,6 +5,7 @@ PNR_DIR := $(BUILD_DIR)/pnr
 VIEWS_DIR := $(BUILD_DIR)/views
 NETLIST ?= $(BUILD_DIR)/synth/projector.v
 FLOW_SDC ?= constraints/flow.sdc
+FINAL_SOURCE_STAGE ?= route
 
 export PLATFORM_DIR TECH_DIR PNR_DIR VIEWS_DIR PNR_THREADS
 export NETLIST
@@ -14,7 +15,7 @@ TECH_LEF := $(TECH_DIR)/asap7_tech_7m.lef
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/outline.tcl $(FLOW_SETTINGS)
 RUN_STAGE = $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 
-.PHONY: tech floorplan place cts route final views picture
+.PHONY: tech floorplan place cts route eco final views picture
 .PHONY: check-floorplan check-floorplan-bad check-gds-layers check-gds-layers-bad
 
 # TECHNOLOGY
@@ -28,6 +29,7 @@ floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
+eco: $(PNR_DIR)/eco.odb
 final: $(PNR_DIR)/projector.gds
 
 $(PNR_DIR)/floorplan.odb: $(NETLIST) $(FLOW_SDC) $(SDC) $(OUTLINE_DEF) $(TECH_LEF) $(FLOW_COMMON) \
@@ -44,7 +46,10 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb $(FLOW_COMMON) flow/route.tcl
 	$(call RUN_STAGE,route)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/route.odb $(FLOW_COMMON) flow/final.tcl
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb $(FLOW_COMMON) flow/eco.tcl
+	$(call RUN_STAGE,eco)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINAL_SOURCE_STAGE).odb $(FLOW_COMMON) flow/final.tcl
 	$(call RUN_STAGE,final)
 
 # HAND-OFF VIEWS
@@ -53,7 +58,7 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/route.odb $(FLOW_COMMON) flow/final.tcl
 # that an unchanged rebuild still equals the copy kept in views/. A shallow
 # clone has no such history and names no commit.
 VIEW_SOURCES := $(RTL) $(SDC) $(FLOW_SDC) $(SYNTH_SCRIPT) scripts/reduce_stack.tcl $(FLOW_COMMON) \
-	$(addprefix flow/,banks.tcl floorplan.tcl pins.tcl power_grid.tcl scan.tcl place.tcl cts.tcl route.tcl final.tcl views.tcl)
+	$(addprefix flow/,banks.tcl outline.tcl floorplan.tcl pins.tcl power_grid.tcl scan.tcl place.tcl cts.tcl route.tcl eco.tcl final.tcl views.tcl)
 VIEW_TEXT := $(addprefix $(VIEWS_DIR)/,projector.lef projector_ss.lib projector_tt.lib projector_ff.lib \
 	projector_func.sdc projector_shift.sdc)
 

@@ -83,6 +83,11 @@ set cts_cluster_diameter 40
 set hold_margin 20                      ;# ps, at the fast corner
 set hold_setup_margin 20                ;# ps of setup slack that hold buffers must leave
 
+# TIMING ECO
+set final_source_stage route            ;# the stage that the final database is written from
+set eco_setup_margin 5                  ;# ps at SS, with extracted parasitics
+set eco_hold_margin 5                   ;# ps at FF
+
 # ROUTING
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.30 M5 0.25 M6 0.20 M7 0.20}
 set fill_cells {}
