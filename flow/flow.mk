@@ -16,6 +16,7 @@ RUN_STAGE = $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 
 .PHONY: tech floorplan place cts route final views picture
 .PHONY: check-floorplan check-floorplan-bad check-gds-layers check-gds-layers-bad
+.PHONY: spare-picture
 
 # TECHNOLOGY
 tech: $(TECH_LEF)
@@ -35,7 +36,7 @@ $(PNR_DIR)/floorplan.odb: $(NETLIST) $(FLOW_SDC) $(SDC) $(OUTLINE_DEF) $(TECH_LE
 	mkdir -p $(PNR_DIR)
 	$(call RUN_STAGE,floorplan)
 
-$(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl
+$(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl
 	$(call RUN_STAGE,place)
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl
@@ -53,7 +54,7 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/route.odb $(FLOW_COMMON) flow/final.tcl
 # that an unchanged rebuild still equals the copy kept in views/. A shallow
 # clone has no such history and names no commit.
 VIEW_SOURCES := $(RTL) $(SDC) $(FLOW_SDC) $(SYNTH_SCRIPT) scripts/reduce_stack.tcl $(FLOW_COMMON) \
-	$(addprefix flow/,banks.tcl floorplan.tcl pins.tcl power_grid.tcl scan.tcl place.tcl cts.tcl route.tcl final.tcl views.tcl)
+	$(addprefix flow/,banks.tcl floorplan.tcl pins.tcl power_grid.tcl scan.tcl place.tcl spares.tcl cts.tcl route.tcl final.tcl views.tcl)
 VIEW_TEXT := $(addprefix $(VIEWS_DIR)/,projector.lef projector_ss.lib projector_tt.lib projector_ff.lib \
 	projector_func.sdc projector_shift.sdc)
 
@@ -108,6 +109,13 @@ picture: $(PNR_DIR)/place.png $(PNR_DIR)/route.png $(PNR_DIR)/overview.png
 $(PNR_DIR)/overview.png: $(PNR_DIR)/final.odb flow/overview_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/overview_picture.py \
 		-rd layout=$(PNR_DIR)/projector.def -rd lef_dir=$(PLATFORM_DIR)/lef -rd out=$@
+
+# The spare cells over the placed layout, by kind.
+spare-picture: $(PNR_DIR)/spares.png
+
+$(PNR_DIR)/spares.png: $(PNR_DIR)/place.odb flow/spares_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/spares_picture.py \
+		-rd layout=$(PNR_DIR)/place.def -rd lef_dir=$(PLATFORM_DIR)/lef -rd out=$@
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/shrink_picture.py
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl

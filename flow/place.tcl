@@ -29,6 +29,11 @@ repair_tie_fanout -separation 2 $tie_low/L
 repair_tie_fanout -separation 2 $tie_high/H
 repair_timing -setup -setup_margin 0
 
+# SPARE CELLS
+if {[llength $spare_cells]} {
+    source [file join $flow_dir spares.tcl]
+}
+
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring

@@ -66,6 +66,8 @@ set scan_excluded_instances {u_core_reset.* u_hclk_core_reset.*}
 set place_density 0.60
 set place_pad 1                         ;# sites added left and right of each cell
 set max_displacement {40 20}
+set spare_cells {}                      ;# one spare group, by cell and count
+set spare_groups 0
 
 # CLOCK TREE
 set clock_port clk

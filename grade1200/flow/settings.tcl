@@ -2,3 +2,18 @@
 # The grade drops into release 1.0's place, so it keeps that layout's die,
 # core and pins, and with them the M7 straps.
 set outline_def $::env(OUTLINE_DEF)
+
+# PLACEMENT
+# Spare groups for metal-only fixes, about 1% of the cells. The kit has no
+# MUX2, so AO22 with one of the inverters on its select stands in for one.
+set spare_cells {
+    SDFHx1_ASAP7_75t_R  1
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R  2
+    INVx2_ASAP7_75t_R   2
+    AOI22x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R  1
+    BUFx4f_ASAP7_75t_R  1
+}
+set spare_groups 46
