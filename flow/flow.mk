@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/outline.tcl $(FLOW_SETTINGS
 RUN_STAGE = $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 
 .PHONY: tech floorplan place cts route final views picture
-.PHONY: check-floorplan check-floorplan-bad check-gds-layers check-gds-layers-bad
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-outline-bad check-gds-layers check-gds-layers-bad
 .PHONY: spare-picture
 
 # TECHNOLOGY
@@ -130,6 +130,16 @@ check-floorplan: $(PNR_DIR)/place.odb
 # The bad case must fail, so this target succeeds only when the check does not.
 check-floorplan-bad: $(TECH_LEF)
 	! CHECK_DIR=tests/cases/floorplan_bad $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# A layout on a released outline must keep its die. Its bad case is the
+# placed layout with a wider die.
+check-floorplan-outline-bad: $(PNR_DIR)/place.odb
+	mkdir -p $(CHECKS_DIR)/outline_bad
+	$(PYTHON) tests/cases/widen_die.py $(PNR_DIR)/place.def $(CHECKS_DIR)/outline_bad/place.def
+	cp $(PNR_DIR)/floorplan.txt $(CHECKS_DIR)/outline_bad/
+	! CHECK_DIR=$(CHECKS_DIR)/outline_bad $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/outline_bad.log 2>&1
+	grep '^FAIL die .* differs from' $(CHECKS_DIR)/outline_bad.log
 
 check-gds-layers: $(PNR_DIR)/projector.gds
 	$(PYTHON) scripts/check_gds_layers.py $< $(PLATFORM_DIR)/KLayout/asap7.lyt

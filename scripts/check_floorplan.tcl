@@ -62,14 +62,40 @@ if {[file exists [file join $check_dir floorplan.txt]]} {
     }
     close $channel
 }
+set core [$block getCoreArea]
 if {![dict exists $figures start_utilization]} {
     fail "no starting utilization recorded"
-} elseif {abs([dict get $figures start_utilization] - 0.48) > 0.01} {
+} elseif {$outline_def eq "" && abs([dict get $figures start_utilization] - 0.48) > 0.01} {
     fail [format "starting utilization %.1f%%, not 48%%" [expr {100 * [dict get $figures start_utilization]}]]
 } else {
     pass [format "starting utilization %.1f%%" [expr {100 * [dict get $figures start_utilization]}]]
 }
-set core [$block getCoreArea]
+
+# A layout that takes a released outline keeps that die and core, so its
+# utilization is reported rather than held to the starting figure.
+if {$outline_def ne ""} {
+    source [file join $root flow outline.tcl]
+    set outline [def_outline $outline_def]
+    set die [$block getDieArea]
+    foreach {name box} [list die $die core $core] {
+        set here [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [microns $value]}]
+        set there [lmap value [dict get $outline $name] {format %.3f $value}]
+        if {$here ne $there} {
+            fail "$name $here differs from $there of $outline_def"
+        } else {
+            pass "$name $here as in $outline_def"
+        }
+    }
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE_SPACER}} {
+            set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    pass [format "utilization %.1f%% after placement, cells, taps and banks over the core" \
+        [expr {100 * $used / ([microns [$core dx]] * [microns [$core dy]])}]]
+}
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - $core_aspect) > 0.02} {
     fail [format "core aspect %.3f, not %.2f" $aspect $core_aspect]
