@@ -80,12 +80,10 @@ views: $(VIEW_TEXT) $(VIEWS_DIR)/projector.gds
 
 $(VIEWS_DIR)/projector.lef $(VIEWS_DIR)/projector.v $(VIEWS_DIR)/projector.spef: $(PNR_DIR)/final.odb
 
-$(VIEWS_DIR)/projector_%.lib: $(PNR_DIR)/final.odb $(VIEWS_DIR)/projector.spef $(FLOW_COMMON) flow/views.tcl \
-		constraints/func.sdc constraints/common.sdc
+$(VIEWS_DIR)/projector_%.lib: $(PNR_DIR)/final.odb $(VIEWS_DIR)/projector.spef $(FLOW_COMMON) flow/views.tcl $(SDC)
 	VIEW_MODE=func VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
 
-$(VIEWS_DIR)/projector_%.sdc: $(PNR_DIR)/final.odb $(VIEWS_DIR)/projector.spef $(FLOW_COMMON) flow/views.tcl \
-		constraints/%.sdc constraints/common.sdc
+$(VIEWS_DIR)/projector_%.sdc: $(PNR_DIR)/final.odb $(VIEWS_DIR)/projector.spef $(FLOW_COMMON) flow/views.tcl $(SDC)
 	VIEW_MODE=$* $(PNR) $(PNR_FLAGS) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
 
 $(VIEWS_DIR)/projector.gds: $(PNR_DIR)/projector.gds

@@ -94,6 +94,9 @@ foreach vt {R L SL} {
     }
 }
 
+# CONSTRAINTS BY MODE
+set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
+
 # SPEED GRADE
 # A grade's settings file follows and replaces only the values it changes.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -5,7 +5,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 source [file join [file dirname [info script]] setup.tcl]
 set views_dir $::env(VIEWS_DIR)
-set sdc [file join constraints $view_mode.sdc]
+set sdc [dict get $mode_constraints $view_mode]
 
 read_db [file join $pnr_dir final.odb]
 set ::clock_tree_built 1
@@ -21,8 +21,8 @@ proc resolve_constraints {path} {
     close $channel
     set text {}
     foreach line $lines {
-        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
-            append text [resolve_constraints [file join [file dirname $path] $name]] \n
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] ([^]]+)\]$} $line -> parts]} {
+            append text [resolve_constraints [file join [file dirname $path] {*}$parts]] \n
         } elseif {[regexp {^source /opt/signoff/sdc\.tcl$} $line]} {
             continue
         } elseif {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {

@@ -17,3 +17,6 @@ set spare_cells {
     BUFx4f_ASAP7_75t_R  1
 }
 set spare_groups 46
+
+# CONSTRAINTS BY MODE
+set mode_constraints {func grade1200/constraints/func.sdc shift constraints/shift.sdc}
