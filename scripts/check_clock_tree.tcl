@@ -64,7 +64,7 @@ if {[file extension $database] eq ".def"} {
     read_db $database
 }
 set block [ord::get_db_block]
-read_sdc [file join $root constraints func.sdc]
+read_sdc [file join $root [dict get $mode_constraints func]]
 source [file join $::env(TECH_DIR) setRC_7m.tcl]
 set_propagated_clock [all_clocks]
 

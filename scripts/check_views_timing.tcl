@@ -51,7 +51,7 @@ foreach command {set_input_delay set_output_delay} {
     }]
 }
 
-read_sdc [file join $root constraints func.sdc]
+read_sdc [file join $root [dict get $mode_constraints func]]
 set_clock_uncertainty 0 [all_clocks]
 
 # rst_n has no port delay, only a bound that ignores clock latency, which no
