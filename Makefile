@@ -19,6 +19,7 @@ SDC := $(FUNC_SDC) constraints/shift.sdc constraints/common.sdc
 CONFIG := signoff/projector.toml
 SYNTH_LOG := $(BUILD)/synth.log
 EQUIV_DIR := $(BUILD)/equiv
+SIM_DIR := $(BUILD)/sim
 TESTS ?= workload resets hazards limits review random
 
 # ECO LAYOUT
@@ -45,6 +46,7 @@ SYNTH_DIR := $(GRADE_DIR)/synth
 NETLIST := $(SYNTH_DIR)/projector.v
 SYNTH_LOG := $(GRADE_DIR)/synth.log
 EQUIV_DIR := $(GRADE_DIR)/equiv
+SIM_DIR := $(GRADE_DIR)/sim
 override PNR_DIR := $(GRADE_DIR)/pnr
 override VIEWS_DIR := $(GRADE_DIR)/views
 FLOW_SETTINGS := $(GRADE_SRC)/flow/settings.tcl
@@ -98,12 +100,12 @@ lint: $(BUILD)/cells/icg.v
 
 # SIMULATION
 sim: $(BUILD)/cells/icg.v
-	mkdir -p $(BUILD)/sim
+	mkdir -p $(SIM_DIR)
 	for test in $(TESTS); do \
 	    $(SIM) $(SIM_FLAGS) --top projector_tb $(BUILD)/cells/icg.v $(MODELS) $(RTL) $(BENCH) +test=$$test \
-	        > $(BUILD)/sim/$$test.log 2>&1 || { tail -5 $(BUILD)/sim/$$test.log; exit 1; }; \
-	    echo "$$test: $$(grep -E '^(FIGURE|BENCH)' $(BUILD)/sim/$$test.log | tr '\n' ' ')"; \
-	    grep -q '^BENCH PASS' $(BUILD)/sim/$$test.log || exit 1; \
+	        > $(SIM_DIR)/$$test.log 2>&1 || { tail -5 $(SIM_DIR)/$$test.log; exit 1; }; \
+	    echo "$$test: $$(grep -E '^(FIGURE|BENCH)' $(SIM_DIR)/$$test.log | tr '\n' ' ')"; \
+	    grep -q '^BENCH PASS' $(SIM_DIR)/$$test.log || exit 1; \
 	done
 
 # SYNTHESIS
@@ -134,9 +136,9 @@ early-synth: $(NETLIST)
 
 # The feed points are checked against the floorplan first. The whole run
 # comes before the own checks, so that the routed clock check reads its
-# extracted parasitics. Release 1.0 is signed off first and the clips ECO,
-# which starts from its final database, after it. Every part runs even when
-# an earlier one fails.
+# extracted parasitics. Release 1.0 is signed off first, then the clips ECO,
+# which starts from its final database, and then the 1.2 GHz grade, which
+# keeps its outline and pins. Every part runs even when an earlier one fails.
 signoff: $(FINAL_GDS) views
 	status=0; \
 	$(MAKE) check-power-sources check-power-sources-bad || status=1; \
@@ -144,6 +146,7 @@ signoff: $(FINAL_GDS) views
 	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad check-gds-layers check-gds-layers-bad \
 	    check-views-timing check-views-timing-bad check-views-lef check-views-lef-bad || status=1; \
 	$(MAKE) clips-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 ci:

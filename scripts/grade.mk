@@ -27,3 +27,59 @@ grade-place:
 
 grade-final:
 	$(GRADE_1200_MAKE) final
+
+# CHECKS
+# The grade has its own floorplan and clock tree, so unlike the ECO it runs
+# every check of release 1.0. Its floorplan check compares the outline with
+# release 1.0's final DEF.
+GRADE_1200_POWER_CHECKS := check-power-sources check-power-sources-bad
+GRADE_1200_CHECKS := check-floorplan check-power-sources check-clock-tree check-clock-tree-routed check-slvt \
+	grid-tracks check-scan-shift check-reset-x check-gds-layers check-views-timing check-views-lef
+GRADE_1200_CHECKS_BAD := check-floorplan-outline-bad check-power-sources-bad check-clock-tree-bad check-slvt-bad \
+	grid-tracks-bad check-scan-shift-bad check-reset-x-bad check-gate-assertions-bad check-gds-layers-bad \
+	check-views-timing-bad check-views-lef-bad
+
+.PHONY: grade-views grade-picture grade-pictures grade-checks grade-checks-bad grade-signoff
+
+ifeq ($(GRADE),)
+
+# HAND-OFF VIEWS
+grade-views:
+	$(GRADE_1200_MAKE) views
+
+# PICTURES
+# grade-picture draws the spare cells over the placed layout, and
+# grade-pictures adds the flow's pictures of the placed, routed and final
+# layout.
+grade-picture:
+	$(GRADE_1200_MAKE) spare-picture
+
+grade-pictures:
+	$(GRADE_1200_MAKE) picture spare-picture
+
+grade-checks: grade-views
+	$(GRADE_1200_MAKE) -k $(GRADE_1200_CHECKS)
+
+grade-checks-bad: grade-views
+	$(GRADE_1200_MAKE) -k $(GRADE_1200_CHECKS_BAD)
+
+# SIGN-OFF
+# The feed points are checked against the grade's floorplan first, and the
+# own checks follow the whole run, so that the routed clock check reads its
+# extracted parasitics. Every part runs even when an earlier one fails.
+grade-signoff:
+	status=0; \
+	$(MAKE) grade-views || status=1; \
+	$(MAKE) grade-synth grade-design || status=1; \
+	$(GRADE_1200_MAKE) $(GRADE_1200_POWER_CHECKS) || status=1; \
+	signoff run $(GRADE_1200_CONFIG) || status=1; \
+	$(GRADE_1200_MAKE) -k $(filter-out $(GRADE_1200_POWER_CHECKS),$(GRADE_1200_CHECKS) $(GRADE_1200_CHECKS_BAD)) \
+	    || status=1; \
+	exit $$status
+
+else
+
+# The grade runs release 1.1's patched bench.
+sim check-gate-assertions-bad: $(BENCH)
+
+endif
