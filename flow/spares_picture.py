@@ -106,6 +106,8 @@ painter.end()
 
 if not spares:
     raise SystemExit(f"spares_picture: no spare cell in {layout}")
-if not image.save(out):
+# A palette without dithering keeps the file small and the dots solid.
+palette = image.convertToFormat(pya.QImage.Format_Indexed8, pya.Qt.ThresholdDither | pya.Qt.AvoidDither)
+if not palette.save(out, "PNG"):
     raise SystemExit(f"spares_picture: cannot write {out}")
 print(f"spares_picture: {len(spares)} spare and tie cells drawn in {out}")
