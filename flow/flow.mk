@@ -16,7 +16,8 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/outline.tcl $(FLOW_SETTINGS
 RUN_STAGE = $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 
 .PHONY: tech floorplan place cts route eco final views picture
-.PHONY: check-floorplan check-floorplan-bad check-gds-layers check-gds-layers-bad
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-outline-bad check-gds-layers check-gds-layers-bad
+.PHONY: spare-picture
 
 # TECHNOLOGY
 tech: $(TECH_LEF)
@@ -37,7 +38,7 @@ $(PNR_DIR)/floorplan.odb: $(NETLIST) $(FLOW_SDC) $(SDC) $(OUTLINE_DEF) $(TECH_LE
 	mkdir -p $(PNR_DIR)
 	$(call RUN_STAGE,floorplan)
 
-$(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl
+$(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl
 	$(call RUN_STAGE,place)
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl
@@ -58,7 +59,7 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINAL_SOURCE_STAGE).odb $(FLOW_COMMON) flow/f
 # that an unchanged rebuild still equals the copy kept in views/. A shallow
 # clone has no such history and names no commit.
 VIEW_SOURCES := $(RTL) $(SDC) $(FLOW_SDC) $(SYNTH_SCRIPT) scripts/reduce_stack.tcl $(FLOW_COMMON) \
-	$(addprefix flow/,banks.tcl outline.tcl floorplan.tcl pins.tcl power_grid.tcl scan.tcl place.tcl cts.tcl route.tcl eco.tcl final.tcl views.tcl)
+	$(addprefix flow/,banks.tcl outline.tcl floorplan.tcl pins.tcl power_grid.tcl scan.tcl place.tcl spares.tcl cts.tcl route.tcl eco.tcl final.tcl views.tcl)
 VIEW_TEXT := $(addprefix $(VIEWS_DIR)/,projector.lef projector_ss.lib projector_tt.lib projector_ff.lib \
 	projector_func.sdc projector_shift.sdc)
 
@@ -84,12 +85,10 @@ views: $(VIEW_TEXT) $(VIEWS_DIR)/projector.gds
 
 $(VIEWS_DIR)/projector.lef $(VIEWS_DIR)/projector.v $(VIEWS_DIR)/projector.spef: $(PNR_DIR)/final.odb
 
-$(VIEWS_DIR)/projector_%.lib: $(PNR_DIR)/final.odb $(VIEWS_DIR)/projector.spef $(FLOW_COMMON) flow/views.tcl \
-		constraints/func.sdc constraints/common.sdc
+$(VIEWS_DIR)/projector_%.lib: $(PNR_DIR)/final.odb $(VIEWS_DIR)/projector.spef $(FLOW_COMMON) flow/views.tcl $(SDC)
 	VIEW_MODE=func VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
 
-$(VIEWS_DIR)/projector_%.sdc: $(PNR_DIR)/final.odb $(VIEWS_DIR)/projector.spef $(FLOW_COMMON) flow/views.tcl \
-		constraints/%.sdc constraints/common.sdc
+$(VIEWS_DIR)/projector_%.sdc: $(PNR_DIR)/final.odb $(VIEWS_DIR)/projector.spef $(FLOW_COMMON) flow/views.tcl $(SDC)
 	VIEW_MODE=$* $(PNR) $(PNR_FLAGS) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
 
 $(VIEWS_DIR)/projector.gds: $(PNR_DIR)/projector.gds
@@ -114,6 +113,13 @@ $(PNR_DIR)/overview.png: $(PNR_DIR)/final.odb flow/overview_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/overview_picture.py \
 		-rd layout=$(PNR_DIR)/projector.def -rd lef_dir=$(PLATFORM_DIR)/lef -rd out=$@
 
+# The spare cells over the placed layout, by kind.
+spare-picture: $(PNR_DIR)/spares.png
+
+$(PNR_DIR)/spares.png: $(PNR_DIR)/place.odb flow/spares_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/spares_picture.py \
+		-rd layout=$(PNR_DIR)/place.def -rd lef_dir=$(PLATFORM_DIR)/lef -rd out=$@
+
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/shrink_picture.py
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
 	for picture in $@ $(PNR_DIR)/$*_grid.png; do \
@@ -127,6 +133,16 @@ check-floorplan: $(PNR_DIR)/place.odb
 # The bad case must fail, so this target succeeds only when the check does not.
 check-floorplan-bad: $(TECH_LEF)
 	! CHECK_DIR=tests/cases/floorplan_bad $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# A layout on a released outline must keep its die. Its bad case is the
+# placed layout with a wider die.
+check-floorplan-outline-bad: $(PNR_DIR)/place.odb
+	mkdir -p $(CHECKS_DIR)/outline_bad
+	$(PYTHON) tests/cases/widen_die.py $(PNR_DIR)/place.def $(CHECKS_DIR)/outline_bad/place.def
+	cp $(PNR_DIR)/floorplan.txt $(CHECKS_DIR)/outline_bad/
+	! CHECK_DIR=$(CHECKS_DIR)/outline_bad $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/outline_bad.log 2>&1
+	grep '^FAIL die .* differs from' $(CHECKS_DIR)/outline_bad.log
 
 check-gds-layers: $(PNR_DIR)/projector.gds
 	$(PYTHON) scripts/check_gds_layers.py $< $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -66,6 +66,8 @@ set scan_excluded_instances {u_core_reset.* u_hclk_core_reset.*}
 set place_density 0.60
 set place_pad 1                         ;# sites added left and right of each cell
 set max_displacement {40 20}
+set spare_cells {}                      ;# one spare group, by cell and count
+set spare_groups 0
 
 # CLOCK TREE
 set clock_port clk
@@ -96,6 +98,9 @@ foreach vt {R L SL} {
         lappend fill_cells ${base}_ASAP7_75t_$vt
     }
 }
+
+# CONSTRAINTS BY MODE
+set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
 
 # SPEED GRADE
 # A grade's settings file follows and replaces only the values it changes.
