@@ -11,6 +11,13 @@ global_placement -skip_io -density $place_density
 source [file join $flow_dir pins.tcl]
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARE CELLS
+# Spares are placed before the chains are stitched, so that the spare flops
+# join them and the block stays fully scanned.
+if {[llength $spare_cells]} {
+    source [file join $flow_dir spares.tcl]
+}
+
 # SCAN CHAINS
 stitch_scan_chains
 
@@ -28,11 +35,6 @@ repair_design
 repair_tie_fanout -separation 2 $tie_low/L
 repair_tie_fanout -separation 2 $tie_high/H
 repair_timing -setup -setup_margin 0
-
-# SPARE CELLS
-if {[llength $spare_cells]} {
-    source [file join $flow_dir spares.tcl]
-}
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement

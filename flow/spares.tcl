@@ -115,8 +115,8 @@ foreach inst [$block getInsts] {
 # tie nets are dont_touch, so that no repair resizes, buffers or removes
 # them. The flops stay free, because a dont_touch flop stops the clock-tree
 # builder, and their clock pins go on the core clock so that the tree
-# reaches them. They are created after the chains are stitched and stay out
-# of every chain.
+# reaches them. Their scan enable is the port's, and their scan input is
+# left to the chain stitching.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set group 0
 set by_master {}
@@ -137,8 +137,13 @@ foreach point $best_points {
                 if {![$iterm isInputSignal]} {
                     continue
                 }
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "CLK"} {
                     $iterm connect $clock_net
+                } elseif {$pin eq "SE"} {
+                    $iterm connect [port_net $scan_enable_port]
+                } elseif {$pin eq "SI"} {
+                    continue
                 } else {
                     $iterm connect $tie_net
                 }
@@ -173,6 +178,6 @@ foreach {master_name count} $spare_cells {
     puts $figures [format "cell %s %d" $master_name [dict get $by_master $master_name]]
 }
 close $figures
-puts [format "spares: %d groups of %d cells, %d cells (%.2f%% of %d), pitch %.2f um, flops out of the chains" \
+puts [format "spares: %d groups of %d cells, %d cells (%.2f%% of %d), pitch %.2f um, flops in the chains" \
     $group [llength $group_masters] $spare_count [expr {100.0 * $spare_count / $design_cells}] $design_cells \
     [expr {$best_pitch / double($dbu)}]]

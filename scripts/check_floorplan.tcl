@@ -395,12 +395,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     incr chain_count
 }
-# Spare flops stay out of the chains.
 set loose 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        continue
-    }
     if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $in_chains [$inst getName]]} {
         incr loose
     }
