@@ -808,6 +808,122 @@ fails only ``clips``.
 
 Coverage, mutants and the gate-level runs were not repeated for release 1.1.
 
+Release 2.0: the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is verified by release 1.1's bench, unchanged, on the sources in
+``grade1200/rtl`` with ``clk`` at 833 ps. Its forward pass is one stage longer
+and its back pass two, so we went through every check of the bench that counts
+cycles or waits a fixed time. The bench never sees issue, and every
+throughput and short-row check subtracts the calibrated latency L, so a longer
+pipeline only moves L. The model has no timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - check that depends on time
+     - run
+     - grade
+   * - watchdog of 30 us
+     - every run
+     - longest run 12 us (``clips``)
+   * - readies up by the fourth ``clk`` edge after ``rst_n`` rises
+     - every run
+     - reset synchronizer and ready flops only, unchanged
+   * - L measured on a one-entry forward row, 30 cycles after the ports empty
+     - ``workload``, ``hazards``
+     - 13 cycles (12 in release 1.1)
+   * - forward and back issue windows
+     - ``workload``
+     - 1.0 and 1.0, judged by the goals check and not by the run
+   * - short-row windows equal to their entry count
+     - ``hazards``
+     - pass
+   * - a drain within 200 cycles past a starved back row, ``STALLS`` up by 100
+     - ``hazards``
+     - pass
+   * - a tile request and a header taken in one cycle at an idle engine
+     - ``hazards``
+     - pass
+   * - 400 cycles of back-pressure, drains within 400 cycles
+     - ``limits``
+     - pass
+   * - the tile port full within 63 unanswered reads, each offered for 50
+       cycles
+     - ``limits``
+     - pass, with one more entry in the output stage
+   * - a row held open for 60 ``clk`` cycles while the bus waits
+     - ``review``, ``clips``
+     - 50 ns, or 17.5 ``hclk`` periods, pass
+   * - a ``CLIPS`` read meets a clipped write within row offsets 0 to 39
+     - ``clips``
+     - holds the write up to offset 20 and not from 21
+
+The seven runs and ``clips`` pass in Verilator and in the four-state
+simulator. Coverage and mutants come from ``signoff run
+signoff/projector_1200.toml --only lock,design,bench,coverage,mutants`` on
+the grade with six line-sum sets and its two-entry tile output stage, and
+mutants again with ``--seed 2``.
+
+=====================  ==========================  ===========================
+figure                 grade                       note
+=====================  ==========================  ===========================
+lines                  99.4% (535 of 538)          release 1.0's two points
+branches               99.3% (283 of 285)          release 1.0's two points
+mutants, default draw  30 of 30, control 20 of 20
+mutants, seed 2        29 of 30, control 19 of 20  survivors 4 and 108
+=====================  ==========================  ===========================
+
+The points left uncovered are the ``default`` item of ``read_select`` and the
+item ``3'b001`` of the record packing, which no input reaches (Coverage
+above). Neither survivor of seed 2 changes an output:
+
+* Mutant 4, ``clk`` inverted at the clock gate of ratio slot 15, is release
+  1.0's mutant 5 of seed 2. The ratio buffer is release 1.1's.
+* Mutant 108, ``~s2_back`` stuck at 1 in the image read enable of bank 3. Back
+  entries then read image bank 3 as well. Their read data is never used, and
+  every forward entry makes its own read, so only the macro's pins change.
+
+The faults are patches in ``grade1200/faults/``, each applied to
+``grade1200/rtl`` in the copy of the project by ``patch -d grade1200``, since
+the grade's design description reads that folder. The ``patch`` key would
+reach ``rtl/`` instead. Each was caught by ``signoff run --only faults`` on a
+configuration holding the entries of ``grade1200/faults/faults.toml``, and the
+named run passes without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - fault
+     - what it breaks
+     - caught by
+   * - release 1.0's six
+     - as for release 1.0, made again on the grade's scatter-add unit and
+       counters
+     - the runs named for release 1.0
+   * - ``forward_without_oldest``
+     - the forward no longer covers the oldest of its three entries
+     - ``hazards``, and every other run
+   * - ``forward_unsaturated``
+     - the forward takes the wrapped sum, and only the write is clamped
+     - ``limits`` (saturation) and ``clips``
+   * - ``tile_output_drop``
+     - the staged response is lost when ``tile_rsp_ready`` is low with both
+       entries full
+     - ``limits``, and both ``random`` runs
+   * - ``line_sum_five_sets``
+     - the line-sum queue cut to five sets
+     - the grade's short-row bench (rows 16, 2, 2, 2, 2, 6 and 32)
+
+No run of the locked bench needs the sixth line-sum set. With five sets every
+run passes and the workload's per-row lag is the same as with six, so the
+fault is caught by the grade's own short-row bench. With four sets the bench
+still passes every run, and only the workload's forward figure falls to
+0.9992, which the goals check judges. ``gate_enable_not_forced`` is not
+planted, for release 1.0's reason. Gate-level runs were not made on the grade.
+
 Not checked
 -----------
 
