@@ -456,7 +456,7 @@ after the placed trial and before the RTL changes.
        one-hot flops copied per slot or lane. The trial showed the adds
        themselves with time to spare, so the add is not split and saturation
        and ``CLIPS`` stay exact.
-     - hazards run, clips run, faults ``forward_misses_oldest`` and
+     - hazards run, clips run, faults ``forward_without_oldest`` and
        ``forward_unsaturated``, routed path classes
    * - G2
      - About 2,000 added flops do not fit 48% of release 1.0's core, and a
@@ -470,7 +470,7 @@ after the placed trial and before the RTL changes.
        128-bit load.
      - serious
      - A two-entry output stage in which the ready only selects.
-     - limits run, fault ``tile_output_drops_beat``, routed path classes
+     - limits run, fault ``tile_output_drop``, routed path classes
    * - G4
      - The grade in ``rtl/`` behind parameters would move release 1.1's patch
        and ECO taps.
@@ -489,7 +489,7 @@ after the placed trial and before the RTL changes.
      - moderate
      - The read address moves to stage 8 and read to write stays four
        cycles.
-     - hazards run, fault ``forward_misses_oldest``
+     - hazards run, fault ``forward_without_oldest``
    * - L2
      - The M7 straps are the supply pins.
      - minor
@@ -525,7 +525,7 @@ after the placed trial and before the RTL changes.
        late, and distance 4 would read X.
      - minor
      - The read register loads at the end of stage 9.
-     - hazards run, fault ``forward_misses_oldest``
+     - hazards run, fault ``forward_without_oldest``
    * - H4
      - Spare flops outside the chains break full scan.
      - minor
