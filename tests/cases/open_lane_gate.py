@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # usage: open_lane_gate.py OUT_DIR RTL_FILES..
 import difflib
+import re
 import shutil
 import sys
 from pathlib import Path
 
 TARGET = "pass_control.v"
-ORIGINAL = "lane_gate_q <= issue | (|valid[4:1]);"
+# The gate opens over stages 1 to 4, or 1 to 5 where the multiply has two.
+ORIGINAL = re.compile(r"lane_gate_q <= issue \| \(\|valid\[[45]:1\]\);")
 CHANGED = "lane_gate_q <= 1'b1;"
 
 out = Path(sys.argv[1])
@@ -18,12 +20,13 @@ for source in sys.argv[2:]:
 # gating assertions catch.
 path = out / TARGET
 before = path.read_text().splitlines(keepends=True)
-hits = [index for index, line in enumerate(before) if line.strip() == ORIGINAL]
+hits = [index for index, line in enumerate(before) if ORIGINAL.fullmatch(line.strip())]
 if len(hits) != 1:
-    sys.exit(f"open_lane_gate: '{ORIGINAL}' found {len(hits)} times in {TARGET}, wants once")
+    sys.exit(f"open_lane_gate: '{ORIGINAL.pattern}' found {len(hits)} times in {TARGET}, wants once")
 after = list(before)
-after[hits[0]] = after[hits[0]].replace(ORIGINAL, CHANGED)
+original = before[hits[0]].strip()
+after[hits[0]] = after[hits[0]].replace(original, CHANGED)
 path.write_text("".join(after))
 patch = difflib.unified_diff(before, after, f"a/rtl/{TARGET}", f"b/rtl/{TARGET}")
 (out / "open_lane_gate.patch").write_text("".join(patch))
-print(f"{TARGET}: '{ORIGINAL}' became '{CHANGED}' at line {hits[0] + 1}")
+print(f"{TARGET}: '{original}' became '{CHANGED}' at line {hits[0] + 1}")
