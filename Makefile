@@ -60,6 +60,9 @@ export SYNTH_AIM
 
 # The final database is written from the timing ECO's stage.
 FINAL_SOURCE_STAGE := eco
+
+# The bench runs at the grade's period, as sign-off runs it.
+SIM_PLUSARGS := +period_ns=0.833
 endif
 
 ECO ?=
@@ -110,7 +113,7 @@ lint: $(BUILD)/cells/icg.v
 sim: $(BUILD)/cells/icg.v
 	mkdir -p $(SIM_DIR)
 	for test in $(TESTS); do \
-	    $(SIM) $(SIM_FLAGS) --top projector_tb $(BUILD)/cells/icg.v $(MODELS) $(RTL) $(BENCH) +test=$$test \
+	    $(SIM) $(SIM_FLAGS) --top projector_tb $(BUILD)/cells/icg.v $(MODELS) $(RTL) $(BENCH) +test=$$test $(SIM_PLUSARGS) \
 	        > $(SIM_DIR)/$$test.log 2>&1 || { tail -5 $(SIM_DIR)/$$test.log; exit 1; }; \
 	    echo "$$test: $$(grep -E '^(FIGURE|BENCH)' $(SIM_DIR)/$$test.log | tr '\n' ' ')"; \
 	    grep -q '^BENCH PASS' $(SIM_DIR)/$$test.log || exit 1; \
