@@ -420,3 +420,65 @@ script writes by tracing each chain of the ECO'd layout, and the scan shift
 simulation of that layout passed on every chain with these lengths and
 polarities. Hold at FF is 0.6 ps less than in release 1.0, so the margin for
 flat timing in Hold in flat timing shrinks by as much.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The grade runs ``clk`` at 833 ps and drops into release 1.0's place on the
+chip: die, core, pins, pin order, supply pins (the M7 straps) and feed points
+are release 1.0's, so a chip floorplan made for release 1.0 takes either grade.
+Its cells and banks are placed anew. The views are kept in
+``views/grade1200/`` and built by ``make grade-views`` into
+``build/grade1200/views/``. The port budgets in picoseconds are release 1.0's,
+so a chip that drives the grade must meet them at the shorter period.
+
+Latency at the ports grows by one cycle in the forward pass (a row's first
+sum beat comes 13 cycles after its last entry is taken, against 12) and by
+two cycles in the back pass, whose correction writes land at stage 11.
+Nothing else at the ports changes, the tile port's cycle behaviour included.
+The host's drain step reads ``ROWS`` as in release 1.0, which counts a back
+row at its last write.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade holds 484 spare cells (1.05% of 46,263 cells before them) for
+metal-only fixes, in 44 groups on a square grid of 18.04 um over the logic
+areas, each group with its own tie cell (``make grade-picture`` draws them,
+``runs/spares_1200.png``).
+
+=====================  =========  ===================================
+cell                   count      note
+=====================  =========  ===================================
+``SDFHx1``             44         scan flop, in the chains, D tied low
+``NAND2x1``            88
+``NOR2x1``             88
+``INVx2``              88
+``AOI22x1``            44
+``OAI22x1``            44
+``AO22x1``             44         with an inverter, stands in for MUX2
+``BUFx4f``             44
+``TIELOx1``            44         one a group, drives every input
+=====================  =========  ===================================
+
+All are RVT and named ``spare_<group>_<cell>_<index>``. The gates and the tie
+nets are dont_touch. The spare flops are clocked by leaves of the ``clk`` tree
+and stitched into the chains, so a fix that uses one takes its D input off the
+tie and leaves the chain as it is. The grid thins out in the narrow logic
+areas between the banks at the north and south edges.
+
+Scan
+~~~~
+
+=========  =========  ==========  ==========
+chain      clock      length      output
+=========  =========  ==========  ==========
+0 to 3     ``clk``    830         true
+4          ``clk``    831         inverted
+5 to 14    ``clk``    830         true
+15         ``hclk``   85          inverted
+=========  =========  ==========  ==========
+
+The lengths come from ``build/grade1200/pnr/scan_chains.txt``, and the scan
+shift simulation of the grade's final netlist passed on every chain with them
+(``make GRADE=1200 check-scan-shift``).
