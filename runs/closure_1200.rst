@@ -75,4 +75,4 @@ The ECO stage's own timing read hold at -18.8 ps before its repair, where
 sign-off read +14.7 ps at FF on a layout of the same kind. That session loads
 both corners, and the fast corner times the RVT ``XOR2`` and ``XNOR2`` cells
 without the arc that it passes by (tools notes, Two corners in one session).
-Its hold repair added buffers that sign-off did not ask for.
+Its hold repair added 64 buffers that sign-off did not ask for.

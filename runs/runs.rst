@@ -124,3 +124,39 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 8,075 um2 without macros
      - Release 1.1
+   * - grade trial, release 1.1's RTL at 833 ps (1dfd57c)
+     - place
+     - -54.1 ps (flow, func)
+     - -1,668 ps
+     - not timed
+     - 0
+     - not routed
+     - 6,419 um2 synthesized
+     - Trial of release 1.1 at 833 ps
+   * - grade, new RTL synthesized for the whole period (280d8b0)
+     - route
+     - +40.9 ps (flow, func)
+     - 0
+     - +5.4 ps (flow)
+     - 0
+     - 0
+     - 6,977 um2 synthesized
+     - Closure of the 1.2 GHz grade
+   * - grade, synthesized for 92% (8bfd715)
+     - GDS, sign-off slack, electrical and clocks
+     - +11.9 ps (sign-off)
+     - 0
+     - +14.7 ps (sign-off)
+     - 0
+     - 0
+     - 7,098 um2 synthesized
+     - Closure of the 1.2 GHz grade
+   * - grade with spares and timing ECO (a5ab9ea)
+     - GDS, whole sign-off, open on the view timing item
+     - +58.7 ps (sign-off)
+     - 0
+     - +15.7 ps (sign-off)
+     - 0
+     - 0
+     - 9,065 um2 without macros
+     - Sign-off of the 1.2 GHz grade
