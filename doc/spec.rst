@@ -1080,6 +1080,8 @@ total                              about 1,900
 
 With their adders and the scan swap, the grade comes to about 43,000 cells
 before layout and about 50,000 after repair, and 500 spare cells on top.
+Synthesis of the grade counted 43,285 cells and 12,496 registers, 1,728 more
+than release 1.1.
 
 Floorplan and power
 ~~~~~~~~~~~~~~~~~~~

@@ -888,9 +888,9 @@ above). Neither survivor of seed 2 changes an output:
 The faults are patches in ``grade1200/faults/``, each applied to
 ``grade1200/rtl`` in the copy of the project by ``patch -d grade1200``, since
 the grade's design description reads that folder. The ``patch`` key would
-reach ``rtl/`` instead. Each was caught by ``signoff run --only faults`` on a
-configuration holding the entries of ``grade1200/faults/faults.toml``, and the
-named run passes without it.
+reach ``rtl/`` instead. Each was caught by ``signoff run --only faults`` with
+the entries of the grade's sign-off configuration, and the named run passes
+without it. The grade's whole sign-off caught all ten again.
 
 .. list-table::
    :header-rows: 1
@@ -922,7 +922,10 @@ run passes and the workload's per-row lag is the same as with six, so the
 fault is caught by the grade's own short-row bench. With four sets the bench
 still passes every run, and only the workload's forward figure falls to
 0.9992, which the goals check judges. ``gate_enable_not_forced`` is not
-planted, for release 1.0's reason. Gate-level runs were not made on the grade.
+planted, for release 1.0's reason. The gate-level runs of the bench passed on
+the grade's synthesized and final netlists in its whole sign-off (gatesim, 16
+of 16), and the placed netlist proved equal to the grade's RTL with ``make
+GRADE=1200 equiv``.
 
 Not checked
 -----------
