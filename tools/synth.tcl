@@ -23,6 +23,12 @@ read_liberty [file join $lib_dir fakeregfile_128x64.lib]
 # whose instances stay. The x1p and xp sizes are barred as in the kit's platform.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* SDF* ICG* DHL* DLL*}
 
+# A grade may bar more cells (SYNTH_DONT_USE), as the 1.2 GHz grade bars the
+# AO32 cells whose minimum delay laypnr and OpenSTA time apart.
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
+
 # WIRES
 read_lef [file join $tech_dir asap7_tech_7m.lef]
 foreach vt {R L SL} {
