@@ -58,6 +58,13 @@ export FLOW_SETTINGS OUTLINE_DEF
 SYNTH_AIM := 0.92
 export SYNTH_AIM
 
+# The router writes the timing views from its own timing, which takes the
+# minimum delay of AO32 cells 13 ps shorter than sign-off's timer does, and
+# an AO32 on a port path then makes the view disagree with sign-off. The
+# grade builds without AO32 (1.2% more cells), as its layout settings do.
+SYNTH_DONT_USE := AO32x*_ASAP7*
+export SYNTH_DONT_USE
+
 # The final database is written from the timing ECO's stage.
 FINAL_SOURCE_STAGE := eco
 

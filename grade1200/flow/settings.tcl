@@ -18,6 +18,12 @@ set spare_cells {
 }
 set spare_groups 46
 
+# CELLS
+# AO32 cells are barred, as in the grade's synthesis: the router times their
+# minimum delay 13 ps shorter than sign-off's timer on the grade's
+# sum_ready path, which the timing views would carry.
+lappend dont_use_cells AO32x*_ASAP7*
+
 # CONSTRAINTS BY MODE
 set mode_constraints {func grade1200/constraints/func.sdc shift constraints/shift.sdc}
 
