@@ -503,7 +503,9 @@ after the placed trial and before the RTL changes.
    * - L4
      - The grade's open items need a pending list.
      - minor
-     - Open items stand in ``signoff/pending`` under the grade's keys.
+     - Each open item stood in ``signoff/pending`` under the grade's own key
+       while it was open. The last, the view timing of ``sum_ready``, closed
+       once the grade barred AO32 cells, and the list was removed.
      - sign-off ``lock``
    * - H1
      - Five sets at a 13-cycle hold lose a forward cycle on rows of 2, 2,

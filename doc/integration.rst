@@ -442,7 +442,7 @@ row at its last write.
 Spare cells
 ~~~~~~~~~~~
 
-The grade holds 484 spare cells (1.05% of 46,263 cells before them) for
+The grade holds 484 spare cells (1.03% of 46,871 cells before them) for
 metal-only fixes, in 44 groups on a square grid of 18.04 um over the logic
 areas, each group with its own tie cell (``make grade-picture`` draws them,
 ``runs/spares_1200.png``).
@@ -473,9 +473,9 @@ Scan
 =========  =========  ==========  ==========
 chain      clock      length      output
 =========  =========  ==========  ==========
-0 to 3     ``clk``    830         true
-4          ``clk``    831         inverted
-5 to 14    ``clk``    830         true
+0 to 4     ``clk``    830         true
+5          ``clk``    831         inverted
+6 to 14    ``clk``    830         true
 15         ``hclk``   85          inverted
 =========  =========  ==========  ==========
 

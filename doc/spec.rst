@@ -905,7 +905,11 @@ port budgets, derates and the shift mode with release 1.0. The testbench is
 release 1.1's: the locked bench with release 1.1's bench patch, unchanged. The
 layout's stage scripts read a grade settings file after release 1.0's, and a
 setting that the grade needs is added with a value that keeps release 1.0's
-build as it was.
+build as it was. Two such settings reach synthesis: the grade synthesizes for
+92% of its period, and it bars AO32 cells from synthesis and from the layout's
+repair, because the router, which writes the timing views, reads their
+minimum delay up to 13 ps shorter than sign-off's timer, and a view of a port
+behind one then misses the view check (record Sign-off of the 1.2 GHz grade).
 
 Trial at 833 ps
 ~~~~~~~~~~~~~~~
@@ -915,18 +919,18 @@ Release 1.1's RTL was synthesized unchanged at 833 ps and placed in release
 record of the trial in ``runs/``). After the flow's repair at placement, 77
 endpoints failed and 396 were within 42 ps (5% of the period):
 
-===========================================  =========  ==========  ============================
+===========================================  =========  =========  ============================
 start to end                                 endpoints  worst      kind
-===========================================  =========  ==========  ============================
+===========================================  =========  =========  ============================
 lane weight and crossbar value to product          112  -48.7 ps   multiply, no loop
 lane product to the alias combine                   62  -54.1 ps   four products added, no loop
 ``tile_rsp_ready`` to the response queue           112  +8.4 ps    port input into logic
 ``accumulate_set`` to the line-sum sets             85  +27.3 ps   one-cycle loop
 tile-port bank enable to the stall counter           7  -31.2 ps   counter increment
-decompressor read pointer to the entry index         4  -33.5 ps   entry decode
+decompressor read pointer to entry index             4  -33.5 ps   entry decode
 clip flags to ``CLIPS``                              5  +1.3 ps    counter increment
 forward selects to ``s8_sum``                        6  +30.1 ps   one-cycle loop
-===========================================  =========  ==========  ============================
+===========================================  =========  =========  ============================
 
 The trial confirms the plan's list of places, but not its order. Synthesis
 builds each adder as fast as the clock asks, so the two loops, which have one
@@ -1065,23 +1069,23 @@ their like in release 1.1.
 Sizes
 ~~~~~
 
-=================================  =========  ===================================
-item                               flops      note
-=================================  =========  ===================================
-multiply parts                     640        16 lanes x 40 bits
-mirror pair sums                   400        16 x 25 bits
-forward selects                    64         16 slots x 4
-line-sum set selects               about 80   copies for the lanes
+=================================  ===========  ===================================
+item                               flops        note
+=================================  ===========  ===================================
+multiply parts                     640          16 lanes x 40 bits
+mirror pair sums                   400          16 x 25 bits
+forward selects                    64           16 slots x 4
+line-sum set selects               about 80     copies for the lanes
 sixth line-sum set                 512
-tile port output stage             about 130  the staging entry
+tile port output stage             about 130    the staging entry
 control pipe and counters          about 60
 total                              about 1,900
-=================================  =========  ===================================
+=================================  ===========  ===================================
 
 With their adders and the scan swap, the grade comes to about 43,000 cells
 before layout and about 50,000 after repair, and 500 spare cells on top.
-Synthesis of the grade counted 43,285 cells and 12,496 registers, 1,728 more
-than release 1.1.
+Synthesis of the grade counted 43,795 cells with AO32 barred (43,285 before)
+and 12,496 registers, 1,728 more than release 1.1.
 
 Floorplan and power
 ~~~~~~~~~~~~~~~~~~~

@@ -20,6 +20,9 @@ Steps
 3. The same RTL synthesized for 92% of the period, with scan_en given the
    whole period in the flow's constraints, spare cells, and the timing ECO
    stage on the routed database (commits 8bfd715 to a5ab9ea).
+4. The same again with AO32 cells barred from synthesis and repair, so that
+   the views agree with sign-off's timer (commit 244ec93, the signed-off
+   layout).
 
 By class
 --------
@@ -67,12 +70,21 @@ Causes and fixes
   shift mode at 10 ns. The grade's flow constraints give it the period.
 * The flow's extraction read the routed grade 17.5 ps better in setup than
   sign-off did (+29.4 against +11.9 ps on commit 8bfd715's layout), so the
-  timing ECO stage repairs to 40 ps. On the final layout it added 71 cells,
-  resized 7,381 and routed 409 nets again, and took the flow's figure from
-  +62.8 to +78.6 ps.
+  timing ECO stage repairs to 40 ps. On commit a5ab9ea's layout it added 71
+  cells, resized 7,381 and routed 409 nets again, and took the flow's figure
+  from +62.8 to +78.6 ps.
+
+Step 4 changed the adders' cells and no RTL. Its layout placed at +37.9 ps
+with six endpoints within 42 ps, all in the line-sum loop (operand select to
+the set's sums), routed at +49.0 ps with none, and after the ECO stage, which
+added 42 cells and routed 266 nets again, read +75.0 ps in the flow and
++60.4 ps at sign-off (record Sign-off of the 1.2 GHz grade). The same
+``make GRADE=1200 path-classes`` run at each stage gave these figures.
 
 The ECO stage's own timing read hold at -18.8 ps before its repair, where
 sign-off read +14.7 ps at FF on a layout of the same kind. That session loads
 both corners, and the fast corner times the RVT ``XOR2`` and ``XNOR2`` cells
 without the arc that it passes by (tools notes, Two corners in one session).
-Its hold repair added 64 buffers that sign-off did not ask for.
+Its hold repair added 64 buffers that sign-off did not ask for. On step 4's
+layout the stage read -26.8 ps before its repair and inserted 54 hold
+buffers, and sign-off ended at +15.0 ps.

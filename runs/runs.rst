@@ -152,11 +152,20 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 7,098 um2 synthesized
      - Closure of the 1.2 GHz grade
    * - grade with spares and timing ECO (a5ab9ea)
-     - GDS, whole sign-off, open on the view timing item
+     - GDS, whole sign-off, view check failed
      - +58.7 ps (sign-off)
      - 0
      - +15.7 ps (sign-off)
      - 0
      - 0
      - 9,065 um2 without macros
+     - Sign-off of the 1.2 GHz grade
+   * - grade without AO32 cells (244ec93)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +60.4 ps (sign-off)
+     - 0
+     - +15.0 ps (sign-off)
+     - 0
+     - 0
+     - 9,096 um2 without macros
      - Sign-off of the 1.2 GHz grade

@@ -18,19 +18,19 @@ projector,wire_length_um,447095
 projector_1200,bench_back_entries_per_cycle,1
 projector_1200,bench_forward_entries_per_cycle,1
 projector_1200,bench_row_to_sum_latency,13
-projector_1200,cell_area_um2,9064.66
+projector_1200,cell_area_um2,9096.13
 projector_1200,core_area_um2,20995.2
 projector_1200,die_area_um2,22273.6
-projector_1200,excepted_endpoints,2880
+projector_1200,excepted_endpoints,2882
 projector_1200,exceptions,10
-projector_1200,hold_slack_ns,0.015684
+projector_1200,hold_slack_ns,0.014997
 projector_1200,max_delays_ns,10.833
 projector_1200,period_ns,0.833
-projector_1200,power_mw,165.147
-projector_1200,setup_slack_ns,0.058692
-projector_1200,synth_cells,43285
-projector_1200,timed_endpoints,53886
-projector_1200,wire_length_um,502988
+projector_1200,power_mw,165.093
+projector_1200,setup_slack_ns,0.060429
+projector_1200,synth_cells,43795
+projector_1200,timed_endpoints,53888
+projector_1200,wire_length_um,504980
 projector_clips,bench_back_entries_per_cycle,1
 projector_clips,bench_forward_entries_per_cycle,1
 projector_clips,bench_row_to_sum_latency,12
