@@ -77,7 +77,7 @@ ifneq ($(ECO),)
 ECO_DIR := $(BUILD)/eco/$(ECO)
 RTL := $(addprefix $(ECO_DIR)/src/,$(DESIGN_RTL))
 BENCH := $(addprefix $(ECO_DIR)/src/,$(DESIGN_BENCH))
-CONFIG := signoff/projector_$(ECO).toml
+CONFIG := signoff/projector_$(if $(GRADE),$(GRADE)_)$(ECO).toml
 SYNTH_DIR := $(ECO_DIR)/synth
 NETLIST := $(SYNTH_DIR)/projector.v
 SYNTH_LOG := $(ECO_DIR)/synth.log
@@ -95,6 +95,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/eco.mk
 include scripts/grade.mk
+include scripts/clipsat.mk
 
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v

@@ -120,9 +120,11 @@ clips-signoff: clips-views
 
 else
 
-# The views are stamped from release 1.0's sources and from the ECO's script
-# and RTL patch, which are all that shape its layout.
-VIEW_SOURCES := $(filter-out $(BUILD)/%,$(VIEW_SOURCES)) $(DESIGN_RTL) $(wildcard eco/$(ECO)/*.tcl) eco/$(ECO)/rtl.patch
+# The views are stamped from the sources of the release that the ECO starts
+# from and from the ECO's script and RTL patch, which are all that shape its
+# layout.
+VIEW_SOURCES := $(filter-out $(BUILD)/%,$(VIEW_SOURCES)) $(if $(GRADE),$(addprefix $(GRADE_SRC)/,$(DESIGN_RTL)),$(DESIGN_RTL)) \
+	$(wildcard eco/$(ECO)/*.tcl) eco/$(ECO)/rtl.patch
 
 lint check-reset-x check-reset-x-bad: $(RTL)
 sim check-gate-assertions-bad: $(RTL) $(BENCH)
