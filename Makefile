@@ -141,10 +141,10 @@ $(PLACED_NETLIST): $(PNR_DIR)/place.odb scripts/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) $(PNR_FLAGS) scripts/write_netlist.tcl
 
 equiv-synth: $(NETLIST)
-	$(EQCHECK) $(NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth $(RTL)
+	$(EQUIV) $(NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth $(RTL)
 
 equiv: $(PLACED_NETLIST)
-	$(EQCHECK) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
+	$(EQUIV) $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
 
 # SIGN-OFF
 early: $(PLACED_DEF)

@@ -15,7 +15,7 @@ SIM_FLAGS := --threads 4
 SIM4 := tools/sim4.sh
 
 # EQUIVALENCE
-EQCHECK := tools/eqcheck.sh
+EQUIV := tools/eqcheck.sh
 
 # OPEN TOOLS
 # Pictures, the GDS merge and the project's own layout checks.
