@@ -82,6 +82,7 @@ SYNTH_DIR := $(ECO_DIR)/synth
 NETLIST := $(SYNTH_DIR)/projector.v
 SYNTH_LOG := $(ECO_DIR)/synth.log
 EQUIV_DIR := $(ECO_DIR)/equiv
+SIM_DIR := $(ECO_DIR)/sim
 override PNR_DIR := $(ECO_DIR)/pnr
 override VIEWS_DIR := $(ECO_DIR)/views
 endif
@@ -96,6 +97,7 @@ include scripts/views.mk
 include scripts/eco.mk
 include scripts/grade.mk
 include scripts/clipsat.mk
+include scripts/saturation.mk
 
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
