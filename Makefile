@@ -98,6 +98,7 @@ include scripts/eco.mk
 include scripts/grade.mk
 include scripts/clipsat.mk
 include scripts/saturation.mk
+include scripts/masks.mk
 
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
