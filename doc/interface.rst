@@ -406,11 +406,16 @@ Counters
   counts once, however many of its slots clip. A slot that already holds
   2^32 - 1 clips again on a later write that adds a nonzero amount to it, but
   not on one that adds zero, because its sum then does not exceed 2^32 - 1.
-  Tile-port writes and drains never count.
+  Tile-port writes and drains never count. In release 2.1 ``CLIPS`` stops at
+  2^32 - 1: a clipped write that finds it there leaves it there, and only a
+  core reset clears it. ``ROWS``, ``ENTRIES`` and ``STALLS`` still wrap at
+  2^32.
 * A counter read returns the value at the cycle in which the core answers the
   request. ``CLIPS`` takes a clipped write at the end of the write cycle, so a
   read holds every clipped write made before the cycle in which the core
-  answers and none made in it.
+  answers and none made in it. In release 2.1 a read answered in the cycle of
+  a clipped write that finds 2^32 - 2 returns 2^32 - 2, and one answered in
+  the cycle of a clipped write that finds 2^32 - 1 returns 2^32 - 1.
 
 Where requests meet
 -------------------

@@ -1150,3 +1150,139 @@ constraints leave ``scan_en`` free, as release 1.0's do, so that the shift
 paths get hold repair, but give it the whole period, because release 1.0's
 475 ps budget would ask for a scan-enable tree of 328 ps to 12,500 flops that
 sign-off times only in shift mode at 10 ns.
+
+Release 2.1: ``CLIPS`` saturates
+--------------------------------
+
+The host reads ``CLIPS`` once per reconstruction iteration to learn whether any
+accumulator clipped. At 1.2 GHz a back pass that clips on every write passes
+2^32 clipped writes in about 3.6 s, and a wrapping count then reads low or
+zero. From release 2.1 ``CLIPS`` stops at 2^32 - 1. Everything else is release
+2.0's: ports, register map, ``ROWS``, ``ENTRIES`` and ``STALLS`` (which still
+wrap, since the host takes differences of them), 833 ps and every target. The
+change is made in metal only on release 2.0's final layout, so release 2.0's
+base layers serve it. Its sign-off name is ``projector_1200_clipsat``.
+Releases 1.0 and 1.1 keep the wrapping counter.
+
+Counter rule
+~~~~~~~~~~~~
+
+* A clipped write (as defined in the Projector interface, Counters) adds one
+  to ``CLIPS`` when it finds the count below 2^32 - 1, and leaves it when it
+  finds 2^32 - 1.
+* A core reset clears the count, as before. A bus reset does not.
+* A read still returns the count of the cycle in which the core answers. A read
+  answered in the cycle of a clipped write that finds 2^32 - 2 returns
+  2^32 - 2, and the next read returns 2^32 - 1. A read answered in the cycle
+  of a clipped write that finds 2^32 - 1 returns 2^32 - 1.
+
+The host sees no difference below 2^32 - 1. A reading of 2^32 - 1 means at
+least that many clipped writes since the last core reset, and any nonzero
+reading still means that some accumulator clipped. The locked bench, with
+release 1.1's bench patch and one more patch that makes its model saturate, sees
+the same counts as before, because none of its runs comes near 2^32 - 1.
+
+Sources
+~~~~~~~
+
+The change lives in ``eco/clipsat/``: an RTL patch on the grade's sources (the
+reference for sign-off's equivalence check), a bench patch on top of release
+1.1's, the edit script on release 2.0's final database, the saturation bench
+and the planted faults. ``rtl/``, ``tb/``, ``model/``, ``constraints/``,
+``eco/clips/`` and ``grade1200/`` are not edited, and the testbench lock stays
+as it is.
+
+Release 2.0's count
+~~~~~~~~~~~~~~~~~~~
+
+The plan was made from release 2.0's routed netlist. Names below are that
+netlist's.
+
+* The count is 32 ``SDFHx1`` flops, ``u_pass_control.clips[0..31]``, which
+  hold it inverted on QN and sit in a patch of about 13 x 6 um near
+  (28, 24) um.
+* Each bit's next state is an AND-OR of the bit, its increment and the core
+  reset, selected by one hold net. The hold net comes from one ``AO33x2``
+  (``_049132_``): the core reset released AND no back write, twice on A2 and A3,
+  or the core reset released AND no clipping slot. Its 13 loads include an
+  ``INVx5`` that gives the inverted hold to 30 more pins and a buffer to 23.
+  No write is an ``OR2`` of the stage-10 valid and back flags' QN pins
+  (``_013372_``), and an inverter of it gives the back write (``_013373_``).
+* The incrementer ripples its carries through OR gates of the QN pins, in
+  groups of two to five bits. The OR of bits 0 to 23 (``_015909_``, an
+  ``OR3x1``) is the complement of the carry into bit 24. The carry into bit
+  31 (``_015940_``) is the AND of bits 0 to 30.
+
+At SS in the flow's extracted timing, the carry into bit 31 settles at
+772 ps, the OR of bits 0 to 23 at 618 ps, and the hold gate's A2 and A3 are
+required by 684 ps (falling) and 708 ps (rising), since the hold net then
+needs up to 290 ps to reach the last data pin. A detect built on the carry
+into bit 31 would therefore miss by about 100 ps, as the change request feared.
+The detect instead takes the OR of bits 0 to 23 and builds the AND of bits 24
+to 31 from spares.
+
+Edit
+~~~~
+
+The hold gate's A2 and A3 leave no write. A2 takes "no write, or bits 0 to 27
+all ones" and A3 "no write, or bits 28 to 31 all ones", so its first product
+becomes the core reset released AND (no write OR a full count), and a clipped
+write that finds 2^32 - 1 holds the count. The OR of bits 0 to 23, the late
+input, passes one new gate.
+
+==============  ====================  =====  =========  =====================================
+net made        spare                 group  distance   inputs
+==============  ====================  =====  =========  =====================================
+ones_24         ``spare_6_NOR2x1_5``  6      8.5 um     QN of bits 24 and 25
+ones_26         ``spare_6_NOR2x1_4``  6      11.2 um    QN of bits 26 and 27
+ones_28         ``spare_0_NOR2x1_5``  0      13.6 um    QN of bits 28 and 29
+ones_30         ``spare_0_NOR2x1_4``  0      14.0 um    QN of bits 30 and 31
+not_ones_24     ``spare_6_NAND2x1_2`` 6      0.8 um     ones_24, ones_26
+not_ones_28     ``spare_0_NAND2x1_2`` 0      0.9 um     ones_28, ones_30
+hold_low        ``spare_6_OAI22x1_9`` 6      8.4 um     A1 write, B1 OR of bits 0 to 23,
+                                                        B2 not_ones_24, A2 left on the tie
+hold_high       ``spare_6_NAND2x1_3`` 6      13.1 um    write, not_ones_28
+==============  ====================  =====  =========  =====================================
+
+The distance runs from the spare's centre to the mean of the cells that its
+nets join. Each net made is named ``clipsat_<net>``. The nets broken are no
+write (it loses the hold gate's A2 and A3) and the tie nets of groups 0 and 6
+(they lose the eight inputs). The QN nets of bits 24 to 31, the OR of bits 0
+to 23 and the write gain one load each. These 21 nets are routed again whole,
+and no other. The script finds every cell and net by query (registers by name,
+the OR of bits 0 to 23 by the bits behind it, the hold gate by its two pins on
+no write, spares by kind and distance), and clears dont_touch on the eight
+spares and the two tie nets only.
+
+New paths
+~~~~~~~~~
+
+The estimate before the edit put the OR of bits 0 to 23 through the OAI22 at
+about 650 ps against 708 ps required, about +55 ps, and the detect's other
+paths start at flops and pass three gates. The edited layout, timed by the
+flow one corner a session, gives the figures in the record of the edit. Hold
+on the new paths is long, because every one passes three or four gates before
+the hold gate.
+
+Layers
+~~~~~~
+
+The old routes of the broken nets and the joined nets reach M5 and M6 (no write
+has an M5 run, the QN of bit 29 an M6 one), and the router takes M5 and M6
+for some of the new ones, so the plan expects M1 to M6 and V1 to V5 to change,
+and M7 and V6 to keep release 2.0's shapes. The sign-off configuration holds
+M7 and V6 with the base layers, and the masks changed are read from a
+layer-by-layer comparison of the two GDS files.
+
+Tests
+~~~~~
+
+Sign-off's bench may not reach inside the design, and 2^32 clipped writes are
+out of a simulation's reach, so sign-off covers the saturation through the
+equivalence of the edited netlist with the patched RTL. The saturation bench
+(``make clipsat-saturation`` on the patched RTL, ``make
+clipsat-saturation-netlist`` on the edited netlist with the banks' models)
+deposits into the count, by flop name in the netlist, and checks the counter
+rule above, a count that passes 2^31 - 1, and a read through AHB-Lite.
+Planted faults, each caught by a named check or run, are listed in the
+sign-off configuration.

@@ -79,11 +79,19 @@ clipsat-layout:
 
 $(CLIPSAT_PNR)/eco.odb: $(CLIPSAT_START) $(CLIPSAT_SCRIPT) flow/settings.tcl flow/setup.tcl grade1200/flow/settings.tcl
 	mkdir -p $(@D)
-	ECO_START=$(CLIPSAT_START) PNR_DIR=$(@D) FLOW_SETTINGS=grade1200/flow/settings.tcl OUTLINE_DEF=$(BUILD)/pnr/projector.def \
-	    SDC_FILE=grade1200/constraints/flow.sdc \
+	ECO_START=$(CLIPSAT_START) PNR_DIR=$(@D) FLOW_SETTINGS=grade1200/flow/settings.tcl \
+	    OUTLINE_DEF=$(BUILD)/pnr/projector.def SDC_FILE=grade1200/constraints/flow.sdc \
 	    $(PNR) $(PNR_FLAGS) -log $(@D)/eco.log $(CLIPSAT_SCRIPT)
 
+# The final database is made here, since the sub-make below takes the
+# edit's database as given and would not remake it after a new edit.
+$(CLIPSAT_PNR)/final.odb: $(CLIPSAT_PNR)/eco.odb flow/final.tcl flow/settings.tcl flow/setup.tcl grade1200/flow/settings.tcl
+	PNR_DIR=$(@D) VIEWS_DIR=$(CLIPSAT_VIEWS) FLOW_SETTINGS=grade1200/flow/settings.tcl \
+	    OUTLINE_DEF=$(BUILD)/pnr/projector.def SDC_FILE=grade1200/constraints/flow.sdc \
+	    $(PNR) $(PNR_FLAGS) -log $(@D)/final.log flow/final.tcl
+
 clipsat-final: clipsat-layout
+	$(MAKE) $(CLIPSAT_PNR)/final.odb
 	$(CLIPSAT_MAKE) final
 
 clipsat-views: clipsat-final

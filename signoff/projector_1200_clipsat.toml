@@ -187,3 +187,140 @@ sources.VSS = [
     ["M7", 43.335, 126.960], ["M7", 83.835, 126.960], ["M7", 124.335, 126.960], ["M7", 162.135, 126.960],
 ]
 # END generated
+
+# FAULTS OF THE EDIT
+# Each is planted in the edit script and builds the edited layout again from
+# release 2.0's final database, which make takes as it stands.
+[[fault]]
+name = "edit_left_out"
+patch = "eco/clipsat/faults/edit_left_out.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+command = "make clipsat-saturation-netlist"
+says = "SATURATION FAIL: clips 0xffffffff -> 0x00000000 after 1 clipped write, expected 0xffffffff"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "detect_without_bit_31"
+patch = "eco/clipsat/faults/detect_without_bit_31.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+command = "make clipsat-saturation-netlist"
+says = "SATURATION FAIL"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "spare_input_on_tie"
+patch = "eco/clipsat/faults/spare_input_on_tie.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+fails = "equiv"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "spare_moved"
+patch = "eco/clipsat/faults/spare_moved.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+fails = "goals:cells_moved"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "spare_resized"
+patch = "eco/clipsat/faults/spare_resized.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+fails = "goals:cells_resized"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "cell_added"
+patch = "eco/clipsat/faults/cell_added.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+fails = "goals:cells_added"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+# The saturation rule planted in the patched RTL: the locked bench never
+# reaches 2^32 - 1, so the saturation bench catches it. The copy of the
+# sources is taken as it stands, or make would copy it afresh.
+[[fault]]
+name = "partial_increment"
+build = "make clipsat-fault FAULT=eco/clipsat/faults/partial_increment.patch"
+command = "make -o build/eco/clipsat/src/rtl.done clipsat-saturation"
+says = "SATURATION FAIL"
+
+# CHECK FAULTS
+# The own checks that run on the edited layout, its views or the patched
+# sources, each run as make runs it on a copy whose input or built file is
+# damaged. Every built prerequisite is named with -o, so that make never
+# starts the layout flow in the copy.
+[[fault]]
+name = "gds_upper_metal"
+build = "python3 tests/make_gds_layer_case.py build/eco/clipsat/pnr/projector.gds build/eco/clipsat/pnr/projector.gds $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
+command = "make GRADE=1200 ECO=clipsat -o build/eco/clipsat/pnr/projector.gds check-gds-layers"
+says = "FAIL 1 shapes on 80/0 (M8)"
+needs = ["build/eco/clipsat/pnr/projector.gds"]
+
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/cases/break_scan_chain.py build/eco/clipsat/views/projector.v build/eco/clipsat/pnr/scan_chains.txt build/eco/clipsat/views/projector.v"
+command = "make GRADE=1200 ECO=clipsat -o build/eco/clipsat/pnr/final.odb check-scan-shift"
+says = "SCAN chain 5 bit"
+needs = ["build/eco/clipsat/views/projector.v"]
+
+[[fault]]
+name = "reset_dropped"
+build = "python3 tests/cases/drop_reset.py build/eco/clipsat/checks/reset_fault build/eco/clipsat/src/rtl/line_sum.v && cp build/eco/clipsat/checks/reset_fault/line_sum.v build/eco/clipsat/src/rtl/line_sum.v"
+command = "make GRADE=1200 ECO=clipsat -o build/eco/clipsat/src/rtl.done check-reset-x"
+says = "RESET sum_valid is x"
+
+[[fault]]
+name = "slvt_forced"
+build = "python3 tests/cases/force_slvt.py build/eco/clipsat/views/projector.v build/eco/clipsat/views/projector.v"
+command = "make GRADE=1200 ECO=clipsat -o build/eco/clipsat/pnr/final.odb check-slvt"
+says = "FAIL SLVT share"
+needs = ["build/eco/clipsat/views/projector.v"]
+
+[[fault]]
+name = "routed_clock_tree_missing"
+build = "cp build/grade1200/pnr/place.odb build/eco/clipsat/pnr/final.odb"
+command = "make GRADE=1200 ECO=clipsat -o build/eco/clipsat/pnr/final.odb check-clock-tree-routed"
+says = "FAIL no clock tree on clk"
+needs = ["build/grade1200/pnr/place.odb", "build/eco/clipsat/pnr/final.odb"]
+
+[[fault]]
+name = "grid_stripped"
+build = "python3 tests/cases/strip_grid.py build/eco/clipsat/pnr/projector.def build/eco/clipsat/pnr/projector.def"
+command = "make GRADE=1200 ECO=clipsat -o build/eco/clipsat/pnr/final.odb grid-tracks"
+says = "FAIL no grid shape on M5"
+needs = ["build/eco/clipsat/pnr/projector.def"]
+
+[[fault]]
+name = "feed_strap_moved"
+build = "python3 tests/cases/move_strap.py build/eco/clipsat/pnr/projector.def build/eco/clipsat/pnr/projector.def"
+command = "make clipsat-power-sources"
+says = "FAIL power sources in signoff/projector_1200_clipsat.toml differ"
+needs = ["build/eco/clipsat/pnr/projector.def"]
+
+[[fault]]
+name = "outline_widened"
+build = "python3 tests/cases/widen_die.py build/eco/clipsat/pnr/projector.def build/eco/clipsat/pnr/projector.def"
+command = "make clipsat-floorplan"
+says = "FAIL die 0.000 0.000 166.752 133.920 differs from"
+needs = ["build/eco/clipsat/pnr/projector.def", "build/grade1200/pnr/floorplan.txt", "build/pnr/projector.def"]
+
+[[fault]]
+name = "view_timing_broken"
+build = "python3 tests/cases/break_timing_model.py build/eco/clipsat/views/projector_ss.lib build/eco/clipsat/views/projector_ss.lib"
+command = "make GRADE=1200 ECO=clipsat -o build/eco/clipsat/pnr/final.odb -o build/eco/clipsat/views/projector_ss.lib -o build/eco/clipsat/views/projector_tt.lib -o build/eco/clipsat/views/projector_ff.lib -o build/eco/clipsat/views/projector.lef -o build/eco/clipsat/views/projector.v -o build/eco/clipsat/views/projector.spef check-views-timing"
+says = "FAIL ss row_*: row_valid hold missing in the model"
+needs = ["build/eco/clipsat/views/projector_ss.lib", "build/eco/clipsat/views/projector_tt.lib", "build/eco/clipsat/views/projector_ff.lib", "build/eco/clipsat/views/projector.lef", "build/eco/clipsat/views/projector.v", "build/eco/clipsat/views/projector.spef"]
+
+[[fault]]
+name = "view_pin_moved"
+build = "python3 tests/cases/move_lef_pin.py build/eco/clipsat/views/projector.lef build/eco/clipsat/views/projector.lef"
+command = "make GRADE=1200 ECO=clipsat -o build/eco/clipsat/views/projector.lef -o build/tech/asap7_tech_7m.lef check-views-lef"
+says = "FAIL row_valid on the east edge, expected west"
+needs = ["build/eco/clipsat/views/projector.lef", "build/eco/clipsat/pnr/projector.def"]
+
+[[fault]]
+name = "mask_layer_moved"
+build = "python3 tests/cases/move_gds_shape.py build/eco/clipsat/pnr/projector.gds build/eco/clipsat/pnr/projector.gds M7 $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
+command = "make -o build/eco/clipsat/pnr/projector.gds -o build/grade1200/pnr/projector.gds clipsat-masks"
+says = "FAIL M7"
+needs = ["build/eco/clipsat/pnr/projector.gds", "build/grade1200/pnr/projector.gds"]

@@ -277,7 +277,7 @@ proc use_spare {role kind inputs near} {
 
 # HIGH DETECT
 # Bits 24 to 31 are ANDed in pairs from their QN pins and then in fours,
-# which leaves each half high while any of its bits is low.
+# which leaves each group of four high while any of its bits is low.
 set pair_insts {}
 set pairs {}
 foreach bit {24 26 28 30} {
