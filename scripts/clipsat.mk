@@ -114,20 +114,26 @@ clipsat-timing: clipsat-layout
 # FLOORPLAN AND FEED POINTS
 # The edit keeps release 2.0's floorplan, so both checks read the edited
 # final DEF against release 1.0's outline and the grade's floorplan figures.
+# The floorplan check reads placed layouts, so it gets the DEF without its
+# signal routes, which the layer check and sign-off judge.
 CLIPSAT_CHECKS_DIR := $(CLIPSAT_DIR)/checks
+STRIP_ROUTES := import re, sys; text = open(sys.argv[1]).read(); \
+	head, nets, tail = re.split(r"(?m)^(?=NETS \d+ ;$$)|(?<=^END NETS\n)", text, maxsplit=2); \
+	open(sys.argv[2], "w").write(head + re.sub(r"\n\s*\+ (ROUTED|FIXED|COVER)[^;]*", " ", nets) + tail)
 
 clipsat-floorplan:
 	mkdir -p $(CLIPSAT_CHECKS_DIR)/floorplan
-	cp $(CLIPSAT_PNR)/projector.def $(CLIPSAT_CHECKS_DIR)/floorplan/place.def
+	$(PYTHON) -c '$(STRIP_ROUTES)' $(CLIPSAT_PNR)/projector.def $(CLIPSAT_CHECKS_DIR)/floorplan/place.def
 	cp $(BUILD)/grade1200/pnr/floorplan.txt $(CLIPSAT_CHECKS_DIR)/floorplan/
-	OUTLINE_DEF=$(BUILD)/pnr/projector.def CHECK_DIR=$(CLIPSAT_CHECKS_DIR)/floorplan \
+	FLOW_SETTINGS=grade1200/flow/settings.tcl OUTLINE_DEF=$(BUILD)/pnr/projector.def CHECK_DIR=$(CLIPSAT_CHECKS_DIR)/floorplan \
 	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 clipsat-floorplan-bad:
 	mkdir -p $(CLIPSAT_CHECKS_DIR)/outline_bad
-	$(PYTHON) tests/cases/widen_die.py $(CLIPSAT_PNR)/projector.def $(CLIPSAT_CHECKS_DIR)/outline_bad/place.def
+	$(PYTHON) -c '$(STRIP_ROUTES)' $(CLIPSAT_PNR)/projector.def $(CLIPSAT_CHECKS_DIR)/outline_bad/unrouted.def
+	$(PYTHON) tests/cases/widen_die.py $(CLIPSAT_CHECKS_DIR)/outline_bad/unrouted.def $(CLIPSAT_CHECKS_DIR)/outline_bad/place.def
 	cp $(BUILD)/grade1200/pnr/floorplan.txt $(CLIPSAT_CHECKS_DIR)/outline_bad/
-	! OUTLINE_DEF=$(BUILD)/pnr/projector.def CHECK_DIR=$(CLIPSAT_CHECKS_DIR)/outline_bad \
+	! FLOW_SETTINGS=grade1200/flow/settings.tcl OUTLINE_DEF=$(BUILD)/pnr/projector.def CHECK_DIR=$(CLIPSAT_CHECKS_DIR)/outline_bad \
 	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CLIPSAT_CHECKS_DIR)/outline_bad.log 2>&1
 	grep '^FAIL die .* differs from' $(CLIPSAT_CHECKS_DIR)/outline_bad.log
 
