@@ -9,9 +9,10 @@ SATURATION_WRAP := ^SATURATION FAIL: clips 0xffffffff -> 0x00000000 after 1 clip
 
 # SATURATION BENCH
 # The count is deposited a few clipped writes below 2^32 - 1 and 2^31 - 1,
-# into the RTL register or into the netlist's 32 count flops by name. The bad
-# cases are release 2.0's RTL and routed netlist, whose count wraps, and each
-# must fail on the first clipped write from 2^32 - 1.
+# and at 2^32 - 1 with each bit cleared in turn, into the RTL register or
+# into the netlist's 32 count flops by name. The bad cases are release 2.0's
+# RTL and routed netlist, whose count wraps, and each must fail on the first
+# clipped write from 2^32 - 1.
 SATURATION_RTL_SIM = timeout $(SATURATION_SECONDS) $(SIM4) saturation_tb $(BUILD)/cells/icg.v $(MODELS)
 SATURATION_NETLIST_SIM = timeout $(SATURATION_SECONDS) $(SIM4) saturation_netlist_tb
 

@@ -462,15 +462,39 @@ module saturation_bench;
                after_last, before_first);
   endtask
 
+  // From 2^32 - 1 with any one bit clear, a clipped write must still count.
+  // The runs above reach 2^32 - 1 only through its low bits, so this is the
+  // one that sees a full detect missing a bit.
+  task automatic run_bits();
+    logic [31:0] start;
+    logic [31:0] seen;
+    int errors_before = errors;
+    run_name = "bits";
+
+    for (int index = 0; index < 32; index++) begin
+      start = TOP ^ (32'd1 << index);
+      set_count(start, 0);
+      send_row(1);
+      settle();
+      register_read(CLIPS, seen);
+      if (seen !== start + 32'd1)
+        fail($sformatf("bits: bit %0d clear, clips 0x%08h -> 0x%08h after 1 clipped write, expected 0x%08h",
+                       index, start, seen, start + 32'd1));
+    end
+
+    if (errors == errors_before)
+      $display("SATURATION bits: clips rose by 1 from 2^32 - 1 with each of bits 0 to 31 clear");
+  endtask
+
   // TEST
-  // +run=top, +run=half or +run=meet selects one run, and all three run by
-  // default.
+  // +run=top, +run=half, +run=meet or +run=bits selects one run, and all four
+  // run by default.
 
   string selected = "all";
 
   initial begin
     void'($value$plusargs("run=%s", selected));
-    if (!(selected inside {"all", "top", "half", "meet"})) begin
+    if (!(selected inside {"all", "top", "half", "meet", "bits"})) begin
       fail($sformatf("unknown run %s", selected));
       finish_run();
     end
@@ -482,6 +506,7 @@ module saturation_bench;
       run_meet(TOP - 1);
       run_meet(TOP);
     end
+    if (selected inside {"all", "bits"}) run_bits();
     finish_run();
   end
 
