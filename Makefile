@@ -159,8 +159,9 @@ early-synth: $(NETLIST)
 # The feed points are checked against the floorplan first. The whole run
 # comes before the own checks, so that the routed clock check reads its
 # extracted parasitics. Release 1.0 is signed off first, then the clips ECO,
-# which starts from its final database, and then the 1.2 GHz grade, which
-# keeps its outline and pins. Every part runs even when an earlier one fails.
+# which starts from its final database, then the 1.2 GHz grade, which keeps
+# its outline and pins, and last release 2.1, the metal-only edit of the
+# grade's final database. Every part runs even when an earlier one fails.
 signoff: $(FINAL_GDS) views
 	status=0; \
 	$(MAKE) check-power-sources check-power-sources-bad || status=1; \
@@ -169,6 +170,7 @@ signoff: $(FINAL_GDS) views
 	    check-views-timing check-views-timing-bad check-views-lef check-views-lef-bad || status=1; \
 	$(MAKE) clips-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) clipsat-signoff || status=1; \
 	exit $$status
 
 ci:

@@ -584,3 +584,127 @@ after the placed trial and before the RTL changes.
      - minor
      - It adds none.
      - workload run (no header bubble)
+
+Release 2.1 review
+------------------
+
+The change request for the saturating ``CLIPS`` was reviewed before it was
+issued (C1 and C2, with lesser points L1 to L3). The plan in the
+specification (Release 2.1: ``CLIPS`` saturates) and the first edit made from
+it were then reviewed once more, with the request, the plan, the scripts and
+the built layouts, by working cases through them and proving the count's
+cone (R1 to R9). R1 to R3 changed the edit: the detect now takes the OR of
+bits 0 to 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With M1 in the frozen layers, any use of a spare fails the frozen
+       check, because the via onto a spare's pin draws an M1 rectangle.
+     - serious
+     - The frozen layers are only those that the edit's nets leave alone,
+       M7 and V6, decided from the routes of the nets it breaks and makes.
+     - sign-off ``frozen``; the mask comparison (``make clipsat-masks``) and
+       its bad case
+   * - C2
+     - A deposit from sign-off's bench reaches inside the design, which the
+       design check and CI's bench step refuse.
+     - serious
+     - Sign-off's bench is the locked bench with two patches and no deposit.
+       The deposits form the project's own saturation bench, on the
+       patched RTL and on the edited netlist by flop name.
+     - sign-off ``design``, ``bench`` and ``equiv``; ``make
+       clipsat-saturation`` and ``make clipsat-saturation-netlist`` and
+       their bad cases on release 2.0
+   * - L1
+     - The spare gates, tie cells and tie nets are dont_touch in release
+       2.0's database.
+     - minor
+     - The edit clears the flag on the spares and tie nets it changes, and
+       sets it again after the route.
+     - the edit's log; fault ``spare_input_on_tie``
+   * - L2
+     - The carry into bit 31 may be the counter's latest net.
+     - moderate
+     - Its path was timed (905 ps at SS against 753 ps required), and the
+       detect does not use it.
+     - ``make clipsat-timing``, sign-off ``slack``
+   * - L3
+     - Nothing compared release 2.0 as rebuilt with release 2.0 as
+       released.
+     - moderate
+     - A digest of release 2.0's final layout is committed and held with
+       ``[[rebuilt]]``.
+     - sign-off ``rebuilt``; ``make grade-digest-bad``
+   * - R1
+     - The first edit, on the OR of bits 0 to 23, missed setup at SS by
+       16 ps in sign-off on four count bits, because the late OR then drives
+       the hold net's 290 ps spread to 64 pins.
+     - serious
+     - The detect takes the OR of bits 0 to 20, 63 ps earlier, builds bits 21
+       to 31 from eleven spares, and puts the late input on the OAI22's
+       fastest pin.
+     - sign-off ``slack``; ``make clipsat-timing``
+   * - R2
+     - The edit's timing script extracted parasitics but timed without them,
+       and the plan's first figures came from it.
+     - serious
+     - The script reads the extraction back through a SPEF. The plan's
+       figures were taken again.
+     - ``make clipsat-timing`` against sign-off's figures (record of the
+       edit)
+   * - R3
+     - The edit's nets got guides on M2 to M4 only, but the detailed router
+       took one of them (the QN of bit 29) up to M7, which the frozen check
+       holds.
+     - moderate
+     - A net that reaches a held layer is routed again with that stretch
+       blocked, and the script stops if one is still there.
+     - sign-off ``frozen``; fault ``held_layer_free``
+   * - R4
+     - ``make signoff`` did not yet run release 2.1.
+     - minor
+     - It now ends with ``make clipsat-signoff``.
+     - clean-clone ``make signoff``
+   * - R5
+     - The saturation bench visited no count that an all-ones detect missing
+       one of bits 7 to 30 would stop at.
+     - moderate
+     - A run deposits 2^32 - 1 with each bit clear in turn and expects one
+       more after a clipped write. A copy of the RTL whose detect leaves out
+       bit 27 fails it.
+     - ``make clipsat-saturation`` and ``-netlist`` (run ``bits``)
+   * - R6
+     - The tie nets and used spares were left without dont_touch.
+     - minor
+     - Set again after the route.
+     - the edited database
+   * - R7
+     - The plan miscounted the loads that the write and the tie nets gain and
+       lose.
+     - minor
+     - Counted again for the new edit.
+     - specification (Edit)
+   * - R8
+     - Several queries took the last of several matches silently.
+     - minor
+     - Each stops unless exactly one match is found.
+     - the edit script
+   * - R9
+     - The README had no masks for the change.
+     - minor
+     - The README's Release 2.1 section lists them from the comparison.
+     - ``make clipsat-masks``
+
+The review also proved, with a solver on the edited netlist's count cone,
+that its next state equals the patched RTL's for every input, a core reset
+in the cycle of a clipped write and scan mode included, and checked the
+cone with unknown inputs from power-up. That proof is not a project check;
+sign-off's ``equiv`` covers the same ground.

@@ -1209,70 +1209,80 @@ netlist's.
   No write is an ``OR2`` of the stage-10 valid and back flags' QN pins
   (``_013372_``), and an inverter of it gives the back write (``_013373_``).
 * The incrementer ripples its carries through OR gates of the QN pins, in
-  groups of two to five bits. The OR of bits 0 to 23 (``_015909_``, an
-  ``OR3x1``) is the complement of the carry into bit 24. The carry into bit
-  31 (``_015940_``) is the AND of bits 0 to 30.
+  groups of two to five bits. The OR of bits 0 to 20 (``_015897_``, an
+  ``OR5x1``) is the complement of the carry into bit 21, and the OR of bits 0
+  to 23 (``_015909_``) that of the carry into bit 24. The carry into bit 31
+  (``_015940_``) is the AND of bits 0 to 30.
 
-At SS in the flow's extracted timing, the carry into bit 31 settles at
-772 ps, the OR of bits 0 to 23 at 618 ps, and the hold gate's A2 and A3 are
-required by 684 ps (falling) and 708 ps (rising), since the hold net then
-needs up to 290 ps to reach the last data pin. A detect built on the carry
-into bit 31 would therefore miss by about 100 ps, as the change request feared.
-The detect instead takes the OR of bits 0 to 23 and builds the AND of bits 24
-to 31 from spares.
+At SS, timed by the flow one corner a session with its extracted wires, the
+carry into bit 31 settles at 905 ps and the ORs of bits 0 to 20, 0 to 21 and
+0 to 23 at 680, 706 and 742 ps. The hold gate's A2 and A3 are required by
+741 ps (falling) and 753 ps (rising), because the hold net then needs up to
+300 ps to reach the last data pin. A detect built on the carry into bit 31
+would miss by about 200 ps, as the change request feared. A first edit took
+the OR of bits 0 to 23 and missed by 16 ps in sign-off (-46.5 ps in the flow),
+so the detect takes the OR of bits 0 to 20 and builds the AND of bits 21 to
+31 from spares.
 
 Edit
 ~~~~
 
-The hold gate's A2 and A3 leave no write. A2 takes "no write, or bits 0 to 27
-all ones" and A3 "no write, or bits 28 to 31 all ones", so its first product
+The hold gate's A2 and A3 leave no write. A2 takes "no write, or bits 0 to 24
+all ones" and A3 "no write, or bits 25 to 31 all ones", so its first product
 becomes the core reset released AND (no write OR a full count), and a clipped
-write that finds 2^32 - 1 holds the count. The OR of bits 0 to 23, the late
-input, passes one new gate.
+write that finds 2^32 - 1 holds the count. The OR of bits 0 to 20, the late
+input, passes one new gate, on the OAI22's fastest pin.
 
-==============  ====================  =====  =========  =====================================
-net made        spare                 group  distance   inputs
-==============  ====================  =====  =========  =====================================
-ones_24         ``spare_6_NOR2x1_5``  6      8.5 um     QN of bits 24 and 25
-ones_26         ``spare_6_NOR2x1_4``  6      11.2 um    QN of bits 26 and 27
-ones_28         ``spare_0_NOR2x1_5``  0      13.6 um    QN of bits 28 and 29
-ones_30         ``spare_0_NOR2x1_4``  0      14.0 um    QN of bits 30 and 31
-not_ones_24     ``spare_6_NAND2x1_2`` 6      0.8 um     ones_24, ones_26
-not_ones_28     ``spare_0_NAND2x1_2`` 0      0.9 um     ones_28, ones_30
-hold_low        ``spare_6_OAI22x1_9`` 6      8.4 um     A1 write, B1 OR of bits 0 to 23,
-                                                        B2 not_ones_24, A2 left on the tie
-hold_high       ``spare_6_NAND2x1_3`` 6      13.1 um    write, not_ones_28
-==============  ====================  =====  =========  =====================================
+==============  =====================  =====  =========  =====================================
+net made        spare                  group  distance   inputs
+==============  =====================  =====  =========  =====================================
+ones_21         ``spare_6_NOR2x1_5``   6      19.3 um    QN of bits 21 and 22
+ones_23         ``spare_6_NOR2x1_4``   6      15.0 um    QN of bits 23 and 24
+not_ones_21     ``spare_6_NAND2x1_2``  6      0.8 um     ones_21, ones_23
+ones_25         ``spare_0_NOR2x1_5``   0      16.4 um    QN of bits 25 and 26
+ones_27         ``spare_0_NOR2x1_4``   0      14.7 um    QN of bits 27 and 28
+not_ones_25     ``spare_0_NAND2x1_2``  0      0.9 um     ones_25, ones_27
+ones_29         ``spare_6_AOI22x1_8``  6      9.6 um     QN of bits 29 and 30, each on a pair
+one_31          ``spare_6_INVx2_7``    6      11.1 um    QN of bit 31
+not_ones_29     ``spare_6_NAND2x1_3``  6      2.1 um     ones_29, one_31
+hold_low        ``spare_6_OAI22x1_9``  6      7.9 um     A1 OR of bits 0 to 20, A2
+                                                         not_ones_21, B1 write, B2 tied
+hold_high       ``spare_0_OAI22x1_9``  0      19.5 um    A1 write, A2 tied, B1 not_ones_25,
+                                                         B2 not_ones_29
+==============  =====================  =====  =========  =====================================
 
 The distance runs from the spare's centre to the mean of the cells that its
-nets join. Each net made is named ``clipsat_<net>``. The nets broken are no
-write (it loses the hold gate's A2 and A3) and the tie nets of groups 0 and 6
-(they lose the eight inputs). The QN nets of bits 24 to 31, the OR of bits 0
-to 23 and the write gain one load each. These 21 nets are routed again whole,
-and no other. The script finds every cell and net by query (registers by name,
-the OR of bits 0 to 23 by the bits behind it, the hold gate by its two pins on
-no write, spares by kind and distance), and clears dont_touch on the eight
-spares and the two tie nets only.
+nets join. No NOR2 was left within 20 um for bits 29 and 30, so an AOI22
+with its inputs paired serves as one. Each net made is named
+``clipsat_<net>``. The nets broken are no write (it loses the hold gate's A2
+and A3) and the tie nets of groups 0 and 6, which lose the 24 inputs now in
+use. The QN nets of bits 21 to 31 and the OR of bits 0 to 20 gain one load
+each, and the write two. These 27 nets are routed again whole, and no other.
+The script finds every cell and net by query (registers by name, the OR of
+bits 0 to 20 by the bits behind it, the hold gate by its two pins on no
+write, spares by kind and distance) and stops where a query finds more or
+fewer than one. It clears dont_touch on the eleven spares and the two tie
+nets only, and sets it again once the route is done.
 
 New paths
 ~~~~~~~~~
 
-The estimate before the edit put the OR of bits 0 to 23 through the OAI22 at
-about 650 ps against 708 ps required, about +55 ps, and the detect's other
-paths start at flops and pass three gates. The edited layout, timed by the
-flow one corner a session, gives the figures in the record of the edit. Hold
-on the new paths is long, because every one passes three or four gates before
-the hold gate.
+The estimate before the edit put the OR of bits 0 to 20 through the OAI22 at
+about 725 ps against 753 ps required. The edited layout, timed by the flow
+one corner a session, and sign-off give the figures in the record of the
+edit. Hold on the new paths is long, because every one passes two or more
+gates before the hold gate.
 
 Layers
 ~~~~~~
 
-The old routes of the broken nets and the joined nets reach M5 and M6 (no write
-has an M5 run, the QN of bit 29 an M6 one), and the router takes M5 and M6
-for some of the new ones, so the plan expects M1 to M6 and V1 to V5 to change,
-and M7 and V6 to keep release 2.0's shapes. The sign-off configuration holds
-M7 and V6 with the base layers, and the masks changed are read from a
-layer-by-layer comparison of the two GDS files.
+The old routes of the broken and joined nets reach M5 and M6 (no write has an
+M5 run, and some QN nets M5 and M6 ones), and the router takes M5 and M6 for
+some of the new ones although their guides stay on M2 to M4, so the plan
+expects M1 to M6 and V1 to V5 to change, and M7 and V6 to keep release 2.0's
+shapes. The sign-off configuration holds M7 and V6 with the base layers, and
+the masks changed are read from a layer-by-layer comparison of the two GDS
+files.
 
 Tests
 ~~~~~

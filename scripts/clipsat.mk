@@ -11,7 +11,7 @@ CLIPSAT_START := $(BUILD)/grade1200/pnr/final.odb
 CLIPSAT_MAKE = $(MAKE) GRADE=1200 ECO=clipsat -o $(CLIPSAT_PNR)/eco.odb
 
 .PHONY: clipsat-sources clipsat-design clipsat-synth clipsat-layout clipsat-final clipsat-views clipsat-fault
-.PHONY: clipsat-timing clipsat-floorplan clipsat-floorplan-bad clipsat-power-sources clipsat-power-sources-bad
+.PHONY: clipsat-picture clipsat-timing clipsat-floorplan clipsat-floorplan-bad clipsat-power-sources clipsat-power-sources-bad
 .PHONY: clipsat-checks clipsat-checks-bad clipsat-signoff
 
 # PATCHED SOURCES
@@ -96,6 +96,15 @@ clipsat-final: clipsat-layout
 
 clipsat-views: clipsat-final
 	$(CLIPSAT_MAKE) views
+
+# PICTURE
+# The used spares and the wires of the nets routed again, around the edit.
+clipsat-picture: $(CLIPSAT_PNR)/eco_spares.png
+
+$(CLIPSAT_PNR)/eco_spares.png: $(CLIPSAT_PNR)/final.odb eco/clipsat/picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r eco/clipsat/picture.py -rd layout=$(CLIPSAT_PNR)/projector.def \
+	    -rd cells=$(CLIPSAT_PNR)/eco_cells.txt -rd nets=$(CLIPSAT_PNR)/eco_nets.txt -rd lef_dir=$(PLATFORM_DIR)/lef \
+	    -rd out=$@
 
 # TIMING OF THE EDIT
 # Start and edited layout, one corner a session: setup at SS and hold at FF.

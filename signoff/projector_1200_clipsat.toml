@@ -10,7 +10,7 @@ gds = "build/eco/clipsat/pnr/projector.gds"
 
 # METAL-ONLY EDIT
 # The start is release 2.0's final DEF, written from its final database in
-# the same session. The edit reroutes 21 nets, whose old and new routes
+# the same session. The edit reroutes 27 nets, whose old and new routes
 # reach from M1 to M6, so only M7 and V6 are held.
 [frozen]
 start = "build/grade1200/pnr/projector.def"
@@ -218,21 +218,28 @@ needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
 name = "spare_moved"
 patch = "eco/clipsat/faults/spare_moved.patch"
 build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
-fails = "goals:cells_moved"
+fails = "frozen"
 needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
 
 [[fault]]
 name = "spare_resized"
 patch = "eco/clipsat/faults/spare_resized.patch"
 build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
-fails = "goals:cells_resized"
+fails = "frozen"
 needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
 
 [[fault]]
 name = "cell_added"
 patch = "eco/clipsat/faults/cell_added.patch"
 build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
-fails = "goals:cells_added"
+fails = "frozen"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "held_layer_free"
+patch = "eco/clipsat/faults/held_layer_free.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+fails = "frozen"
 needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
 
 # The saturation rule planted in the patched RTL: the locked bench never
@@ -243,6 +250,12 @@ name = "partial_increment"
 build = "make clipsat-fault FAULT=eco/clipsat/faults/partial_increment.patch"
 command = "make -o build/eco/clipsat/src/rtl.done clipsat-saturation"
 says = "SATURATION FAIL"
+
+[[fault]]
+name = "detect_without_bit_27"
+build = "make clipsat-fault FAULT=eco/clipsat/faults/detect_without_bit_27.patch"
+command = "make -o build/eco/clipsat/src/rtl.done clipsat-saturation"
+says = "SATURATION FAIL: bits: bit 27 clear"
 
 # CHECK FAULTS
 # The own checks that run on the edited layout, its views or the patched

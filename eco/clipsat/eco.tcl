@@ -9,10 +9,11 @@ read_db $::env(ECO_START)
 read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
 
-# The edited nets route on the lower layers only, so that M5 to M7 keep
-# release 2.0's wires. The router reads the start database's guides for
-# every other net.
+# The edited nets get their guides on the lower layers. The detailed router
+# may still step up a layer or two to reach them, and the frozen layers of
+# the sign-off configuration hold whatever it must leave alone.
 set eco_top_layer M4
 set_routing_layers -signal $min_routing_layer-$eco_top_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -125,25 +126,27 @@ proc or_leaves {net} {
 
 # LOW CARRY
 # The incrementer ripples its carries through OR gates of the count's QN
-# pins. The one that covers bits 0 to 23 is the complement of the carry into
-# bit 24, and it settles about 150 ps before the carry into bit 31.
+# pins. The one that covers bits 0 to 20 is the complement of the carry into
+# bit 21. It settles about 70 ps before the one of bits 0 to 23, which was
+# too late for the hold gate, and 120 ps before the carry into bit 31.
+set low_top 20
 set low_bits {}
-for {set bit 0} {$bit < 24} {incr bit} {
+for {set bit 0} {$bit <= $low_top} {incr bit} {
     lappend low_bits $bit
 }
 set low_carry_n ""
 dict for {name inst} $cone {
     if {[regexp {^OR[2-5]x} [base_of $inst]] && [or_leaves [pin_net $inst Y]] eq $low_bits} {
         if {$low_carry_n ne ""} {
-            error "eco: two nets carry bits 0 to 23"
+            error "eco: two nets carry bits 0 to $low_top"
         }
         set low_carry_n [pin_net $inst Y]
     }
 }
 if {$low_carry_n eq ""} {
-    error "eco: no OR of bits 0 to 23 in the incrementer"
+    error "eco: no OR of bits 0 to $low_top in the incrementer"
 }
-puts "eco: bits 0 to 23 ORed on [$low_carry_n getName], by [[driver $low_carry_n] getName]"
+puts "eco: bits 0 to $low_top ORed on [$low_carry_n getName], by [[driver $low_carry_n] getName]"
 
 # CLIPPED WRITE
 # The stage-10 valid and back flags meet in one OR of their QN pins, which
@@ -151,36 +154,39 @@ puts "eco: bits 0 to 23 ORed on [$low_carry_n getName], by [[driver $low_carry_n
 # as the first product of its AND-OR, and an inverter of it gives the write.
 set valid_n [pin_net [register "u_pass_control.valid\[10\]"] QN]
 set back_n [pin_net [register "u_pass_control.back\[10\]"] QN]
-set no_write ""
+set no_writes {}
 foreach iterm [$valid_n getITerms] {
     set inst [$iterm getInst]
     if {[regexp {^OR2x} [base_of $inst]]
         && [pin_net $inst A] in [list $valid_n $back_n] && [pin_net $inst B] in [list $valid_n $back_n]} {
-        set no_write [pin_net $inst Y]
+        lappend no_writes [pin_net $inst Y]
     }
 }
-if {$no_write eq ""} {
-    error "eco: no OR of the stage-10 valid and back flags"
+if {[llength $no_writes] != 1} {
+    error "eco: [llength $no_writes] ORs of the stage-10 valid and back flags, not one"
 }
+set no_write [lindex $no_writes 0]
 
-set hold_gate ""
-set write ""
+set hold_gates {}
+set writes {}
 foreach iterm [$no_write getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
         continue
     }
     if {[regexp {^INVx} [base_of $inst]]} {
-        set write [pin_net $inst Y]
+        lappend writes [pin_net $inst Y]
     }
     if {[dict exists $cone [$inst getName]] && [regexp {^AO33x} [base_of $inst]]
         && [pin_net $inst A2] eq $no_write && [pin_net $inst A3] eq $no_write} {
-        set hold_gate $inst
+        dict set hold_gates [$inst getName] $inst
     }
 }
-if {$hold_gate eq "" || $write eq ""} {
-    error "eco: the count's hold gate or the write's inverter is missing"
+if {[dict size $hold_gates] != 1 || [llength $writes] != 1} {
+    error "eco: [dict size $hold_gates] hold gates and [llength $writes] write inverters, not one each"
 }
+set hold_gate [lindex [dict values $hold_gates] 0]
+set write [lindex $writes 0]
 puts "eco: hold gate [$hold_gate getName] ([base_of $hold_gate]), write [$write getName], no write [$no_write getName]"
 
 # SPARES
@@ -207,9 +213,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $spares] free spare gates"
 
-# The free spare of a kind nearest to a point, in microns of Manhattan
-# distance.
-proc take_spare {kind point} {
+# The free spare of a kind nearest to a point, with its Manhattan distance
+# in microns.
+proc nearest_spare {kind point} {
     lassign $point x y
     set best ""
     set best_distance 1e30
@@ -225,9 +231,8 @@ proc take_spare {kind point} {
         }
     }
     if {$best eq ""} {
-        error "eco: no free spare $kind"
+        return ""
     }
-    dict unset ::spares [$best getName]
     return [list $best [microns $best_distance]]
 }
 
@@ -253,9 +258,24 @@ proc touch {net} {
 # Takes the nearest free spare of a kind to the cells that its nets join,
 # moves the named inputs off their tie and drives a new net. The others stay
 # on the tie. The flag is cleared on the spare and its tie net only.
-proc use_spare {role kind inputs near} {
+#
+# Choices give each kind that may serve with its inputs, in order of
+# preference. A later kind is taken only where the earlier ones are more
+# than 20 um away.
+proc use_spare {role choices near} {
     global block
-    lassign [take_spare $kind [centre $near]] inst distance
+    set point [centre $near]
+    foreach {kind inputs} $choices {
+        set nearest [nearest_spare $kind $point]
+        if {$nearest ne "" && ([lindex $nearest 1] <= 20.0 || $kind eq [lindex $choices end-1])} {
+            break
+        }
+    }
+    if {$nearest eq ""} {
+        error "eco: no free spare for $role"
+    }
+    lassign $nearest inst distance
+    dict unset ::spares [$inst getName]
     regexp {^spare_(\d+)_} [$inst getName] -> group
     $inst setDoNotTouch 0
     foreach {pin net} $inputs {
@@ -276,34 +296,48 @@ proc use_spare {role kind inputs near} {
 }
 
 # HIGH DETECT
-# Bits 24 to 31 are ANDed in pairs from their QN pins and then in fours,
-# which leaves each group of four high while any of its bits is low.
-set pair_insts {}
-set pairs {}
-foreach bit {24 26 28 30} {
-    set low [lindex $count_flops $bit]
-    set high [lindex $count_flops [expr {$bit + 1}]]
-    lassign [use_spare ones_$bit NOR2x1 [list A [lindex $count_n $bit] B [lindex $count_n [expr {$bit + 1}]]] \
-        [list $low $high]] net inst
-    lappend pairs $net
-    lappend pair_insts $inst
+# Bits 21 to 31 go in three groups, 21 to 24, 25 to 28 and 29 to 31. A NOR2
+# of two QN pins is high when both bits are ones (an AOI22 with its inputs
+# paired serves as one where no NOR2 is near), an inverter of a QN pin
+# gives a lone bit, and a NAND2 of the two leaves each group's net high
+# while any of its bits is low.
+set groups_n {}
+set group_insts {}
+foreach {first last} {21 24 25 28 29 31} {
+    set parts {}
+    set part_insts {}
+    for {set bit $first} {$bit <= $last} {incr bit 2} {
+        set flops [list [lindex $count_flops $bit]]
+        if {$bit < $last} {
+            lappend flops [lindex $count_flops [expr {$bit + 1}]]
+            set low_n [lindex $count_n $bit]
+            set high_n [lindex $count_n [expr {$bit + 1}]]
+            lassign [use_spare ones_$bit [list NOR2x1 [list A $low_n B $high_n] \
+                AOI22x1 [list A1 $low_n A2 $low_n B1 $high_n B2 $high_n]] $flops] net inst
+        } else {
+            lassign [use_spare one_$bit [list INVx2 [list A [lindex $count_n $bit]]] $flops] net inst
+        }
+        lappend parts $net
+        lappend part_insts $inst
+    }
+    lassign [use_spare not_ones_$first [list NAND2x1 [list A [lindex $parts 0] B [lindex $parts 1]]] $part_insts] \
+        net inst
+    lappend groups_n $net
+    lappend group_insts $inst
 }
-lassign [use_spare not_ones_24 NAND2x1 [list A [lindex $pairs 0] B [lindex $pairs 1]] [lrange $pair_insts 0 1]] \
-    lower_n lower_inst
-lassign [use_spare not_ones_28 NAND2x1 [list A [lindex $pairs 2] B [lindex $pairs 3]] [lrange $pair_insts 2 3]] \
-    upper_n upper_inst
 
 # HOLD
 # The hold gate's first product was the core reset and no write, twice. Its
-# two inputs now take no write or bits 0 to 27 all ones, and no write or
-# bits 28 to 31 all ones, so the product also holds a full count. The low
-# carry, the late input, passes only the new OAI22.
+# two inputs now take no write or bits 0 to 24 all ones, and no write or
+# bits 25 to 31 all ones, so the product also holds a full count. The low
+# carry, the late input, passes only the new OAI22, on its fastest pin, A1.
+# The first OAI22 leaves B2 on its tie and the second A2.
 set write_inst [driver $write]
 set low_carry_inst [driver $low_carry_n]
-lassign [use_spare hold_low OAI22x1 [list A1 $write B1 $low_carry_n B2 $lower_n] \
-    [list $write_inst $low_carry_inst $lower_inst $hold_gate]] hold_low hold_low_inst
-lassign [use_spare hold_high NAND2x1 [list A $write B $upper_n] [list $write_inst $upper_inst $hold_gate]] \
-    hold_high hold_high_inst
+lassign [use_spare hold_low [list OAI22x1 [list A1 $low_carry_n A2 [lindex $groups_n 0] B1 $write]] \
+    [list $write_inst $low_carry_inst [lindex $group_insts 0] $hold_gate]] hold_low hold_low_inst
+lassign [use_spare hold_high [list OAI22x1 [list A1 $write B1 [lindex $groups_n 1] B2 [lindex $groups_n 2]]] \
+    [list $write_inst {*}[lrange $group_insts 1 2] $hold_gate]] hold_high hold_high_inst
 
 foreach {pin net} [list A2 $hold_low A3 $hold_high] {
     set iterm [$hold_gate findITerm $pin]
@@ -323,6 +357,84 @@ foreach net [dict values $changed_nets] {
 global_route -end_incremental -congestion_report_file [file join $pnr_dir eco_congestion.rpt]
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc [file join $pnr_dir eco_drc.rpt] -verbose 1
+
+# HELD LAYERS
+# The router may still take a changed net up to a held layer, which the
+# sign-off configuration holds as released. Such a net is routed again with
+# exactly the stretch that it took blocked, so that no neighbour is pushed,
+# and the blockages go once no changed net is left there.
+set held_layers {M7}
+proc held_shapes {net} {
+    global held_layers
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layers [expr {$via eq "NULL" ? {} : [list [[$via getTopLayer] getName]]}]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            if {$layer in $held_layers} {
+                lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+set blockages {}
+for {set round 1} {$round <= 6} {incr round} {
+    set offenders {}
+    foreach net [dict values $changed_nets] {
+        set boxes [held_shapes $net]
+        if {[llength $boxes]} {
+            lappend offenders $net
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    if {![llength $offenders]} {
+        break
+    }
+    puts "eco: round $round, [llength $offenders] nets on a held layer: [lmap net $offenders {$net getName}]"
+    global_route -start_incremental
+    foreach net $offenders {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc [file join $pnr_dir eco_drc.rpt] -verbose 1
+}
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+set left 0
+foreach net [dict values $changed_nets] {
+    incr left [llength [held_shapes $net]]
+}
+if {$left} {
+    error "eco: $left shapes of the changed nets are still on $held_layers"
+}
+
+# The used spares and their tie nets are held again, as every spare was.
+foreach entry $used {
+    [lindex $entry 1] setDoNotTouch 1
+}
+foreach name [dict keys $changed_nets] {
+    if {[string match spare_*_low $name]} {
+        [dict get $changed_nets $name] setDoNotTouch 1
+    }
+}
 save_stage eco 1
 
 # RECORDS

@@ -12,7 +12,11 @@ set ::clock_tree_built 1
 read_db $::env(TIMING_DB)
 read_constraints
 set_propagated_clock [all_clocks]
+# The extracted parasitics reach the timer only through a SPEF.
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef [file join $pnr_dir timing_[file rootname [file tail $::env(TIMING_DB)]]_$corner.spef]
+write_spef $spef
+read_spef $spef
 
 # PATHS
 # The count's flops, and the spares that the edit uses.

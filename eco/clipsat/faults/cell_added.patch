@@ -2,7 +2,7 @@ deliberate test bug: the edit adds a buffer on the hold net beside the spares
 
 --- a/eco/clipsat/eco.tcl
 +++ b/eco/clipsat/eco.tcl
-@@ -311,6 +311,10 @@
+@@ -344,6 +344,10 @@
      $iterm connect $net
  }
  touch $no_write

@@ -1,13 +1,13 @@
-deliberate test bug: the last pair of the detect takes bit 30 twice and never bit 31
+deliberate test bug: the lone bit of the detect takes bit 30 instead of bit 31
 
 --- a/eco/clipsat/eco.tcl
 +++ b/eco/clipsat/eco.tcl
-@@ -283,7 +283,7 @@
- foreach bit {24 26 28 30} {
-     set low [lindex $count_flops $bit]
-     set high [lindex $count_flops [expr {$bit + 1}]]
--    lassign [use_spare ones_$bit NOR2x1 [list A [lindex $count_n $bit] B [lindex $count_n [expr {$bit + 1}]]] \
-+    lassign [use_spare ones_$bit NOR2x1 [list A [lindex $count_n $bit] B [lindex $count_n [expr {min($bit + 1, 30)}]]] \
-         [list $low $high]] net inst
-     lappend pairs $net
-     lappend pair_insts $inst
+@@ -314,7 +314,7 @@
+             lassign [use_spare ones_$bit [list NOR2x1 [list A $low_n B $high_n] \
+                 AOI22x1 [list A1 $low_n A2 $low_n B1 $high_n B2 $high_n]] $flops] net inst
+         } else {
+-            lassign [use_spare one_$bit [list INVx2 [list A [lindex $count_n $bit]]] $flops] net inst
++            lassign [use_spare one_$bit [list INVx2 [list A [lindex $count_n [expr {min($bit, 30)}]]]] $flops] net inst
+         }
+         lappend parts $net
+         lappend part_insts $inst
