@@ -467,6 +467,12 @@ and stitched into the chains, so a fix that uses one takes its D input off the
 tie and leaves the chain as it is. The grid thins out in the narrow logic
 areas between the banks at the north and south edges.
 
+Release 2.1 uses eleven of them, in groups 0 and 6 next to ``CLIPS``, for
+its saturating count (specification, Release 2.1), so 473 remain: 84 NOR2,
+85 NAND2, 87 INVx2, 43 AOI22, 42 OAI22, 44 AO22, 44 BUFx4f and the 44 flops.
+Release 2.1's abstract and constraint views equal release 2.0's, and its
+timing views differ only in figures.
+
 Scan
 ~~~~
 

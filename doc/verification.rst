@@ -927,6 +927,66 @@ the grade's synthesized and final netlists in its whole sign-off (gatesim, 16
 of 16), and the placed netlist proved equal to the grade's RTL with ``make
 GRADE=1200 equiv``.
 
+Release 2.1: saturating ``CLIPS``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's bench is the locked bench with release 1.1's patch and a second
+patch (``eco/clipsat/bench.patch``) that makes the model's count stop at
+2^32 - 1, as unsigned 32-bit arithmetic. It adds no deposit, so every run is
+as in release 2.0 and none reaches the stop. Sign-off covers the stop through
+``equiv``, which proves the edited netlist against the patched RTL's
+synthesis.
+
+The saturation bench (``eco/clipsat/tests/saturation_tb.sv``) drives the
+design through its ports and deposits only the count: into the RTL register,
+or through the D pins of the netlist's 32 count flops, with ``scan_en`` low,
+for one edge. Every deposit is read back through AHB-Lite.
+
+=========  ===================================================================
+run        checks
+=========  ===================================================================
+``top``    from 2^32 - 4, one more per clipped write up to 2^32 - 1, then no
+           change through single writes, back-to-back rows and a long row
+           read mid-stream; a core reset clears it
+``half``   from 2^31 - 3 past 2^31 - 1 to 2^31 + 9
+``meet``   reads answered around a clipped write from 2^32 - 2 (the read
+           holds the write from one row offset on) and from 2^32 - 1 (every
+           read 2^32 - 1)
+``bits``   from 2^32 - 1 with each bit clear in turn, one clipped write adds
+           exactly one
+=========  ===================================================================
+
+``make clipsat-saturation`` runs it on the patched RTL and ``make
+clipsat-saturation-netlist`` on the edited netlist with the banks' models and
+cell models from the kit's Liberty, in about 8 s. Its bad cases run it on
+release 2.0's RTL and routed netlist, which must fail on the first clipped
+write from 2^32 - 1 (``make clipsat-saturation-rtl-bad`` and ``make
+clipsat-saturation-bad``).
+
+=========================  =====================================  ==================================
+planted fault              what it breaks                         caught by
+=========================  =====================================  ==================================
+``edit_left_out``          the hold gate keeps its inputs         saturation bench on the netlist
+``detect_without_bit_31``  the lone bit of the detect is bit 30   saturation bench on the netlist
+``spare_input_on_tie``     the second OAI22's B2 stays tied       sign-off ``equiv``
+``spare_moved``            a used OAI22 moves two sites           sign-off ``frozen``
+``spare_resized``          a used OAI22 becomes the half size     sign-off ``frozen``
+``cell_added``             a buffer replaces a decap cell         sign-off ``frozen``
+``held_layer_free``        the edit's nets may stay on M7         sign-off ``frozen``
+``partial_increment``      only the low half of the count stops   saturation bench on the RTL
+``detect_without_bit_27``  the detect leaves out bit 27           saturation bench on the RTL
+=========================  =====================================  ==================================
+
+The ECO's faults are planted in the edit script and build the edited layout
+again from release 2.0's final database. The two RTL faults go onto the
+patched copy of the grade's sources. The own checks' bad cases of release 2.0
+are planted again on the edited layout.
+
+Not checked for release 2.1: the wrap of ``ROWS``, ``ENTRIES`` and
+``STALLS``, which is unchanged; the cycle in which the core answers a read at
+2^32 - 1, which the ports do not show and where both answers are equal; eight
+lanes; and a bus reset during the saturation runs.
+
 Not checked
 -----------
 
@@ -944,9 +1004,11 @@ Not checked
   not, and only its readback and its effect on rows are compared.
 * A reset of the core shorter than four ``hclk`` periods, and X on inputs, which
   the interface forbids.
-* The wrap of ``CLIPS`` is not simulated. It takes 2^32 clipped writes, at
-  most one a cycle, which is over 4 s of core time, and ``CLIPS`` cannot be
-  written or preset from the ports, so no run can start it near the wrap.
+* The wrap of ``CLIPS`` is not simulated by the locked bench. It takes 2^32
+  clipped writes, at most one a cycle, which is over 4 s of core time, and
+  ``CLIPS`` cannot be written or preset from the ports, so no run can start
+  it near the wrap. Release 2.1's stop is simulated by its own saturation
+  bench, which deposits the count.
 * The cycle in which the core answers a ``CLIPS`` read. The ports do not show
   it, so each read is checked to hold the count before or after a clipped
   write, in an order that follows the row's timing.

@@ -169,3 +169,21 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 9,096 um2 without macros
      - Sign-off of the 1.2 GHz grade
+   * - release 2.1 edit, OR of bits 0 to 23 (f84f319)
+     - GDS, whole sign-off, setup failed
+     - -16.1 ps (sign-off)
+     - -46.5 ps (sign-off, 4 endpoints)
+     - +15.0 ps (sign-off)
+     - 0
+     - 0
+     - 9,096 um2 without macros
+     - Release 2.1 edit
+   * - release 2.1 edit, OR of bits 0 to 20 (4d309f8)
+     - GDS, whole sign-off, faults' build failed on one fault
+     - +40.2 ps (sign-off)
+     - 0
+     - +15.0 ps (sign-off)
+     - 0
+     - 0
+     - 9,096 um2 without macros
+     - Release 2.1 edit

@@ -31,6 +31,22 @@ projector_1200,setup_slack_ns,0.060429
 projector_1200,synth_cells,43795
 projector_1200,timed_endpoints,53888
 projector_1200,wire_length_um,504980
+projector_1200_clipsat,bench_back_entries_per_cycle,1
+projector_1200_clipsat,bench_forward_entries_per_cycle,1
+projector_1200_clipsat,bench_row_to_sum_latency,13
+projector_1200_clipsat,cell_area_um2,9096.13
+projector_1200_clipsat,core_area_um2,20995.2
+projector_1200_clipsat,die_area_um2,22273.6
+projector_1200_clipsat,excepted_endpoints,2882
+projector_1200_clipsat,exceptions,10
+projector_1200_clipsat,hold_slack_ns,0.014991
+projector_1200_clipsat,max_delays_ns,10.833
+projector_1200_clipsat,period_ns,0.833
+projector_1200_clipsat,power_mw,165.094
+projector_1200_clipsat,setup_slack_ns,0.040188
+projector_1200_clipsat,synth_cells,43021
+projector_1200_clipsat,timed_endpoints,53888
+projector_1200_clipsat,wire_length_um,505228
 projector_clips,bench_back_entries_per_cycle,1
 projector_clips,bench_forward_entries_per_cycle,1
 projector_clips,bench_row_to_sum_latency,12
