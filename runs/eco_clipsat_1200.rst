@@ -1,5 +1,5 @@
 Release 2.1 edit: saturating ``CLIPS`` in metal only
-===================================================
+====================================================
 
 ``eco/clipsat/eco.tcl`` rewires eleven of release 2.0's spare cells so that
 ``CLIPS`` stops at 2^32 - 1 (``make clipsat-final``, 8 threads, 4 s for the
@@ -161,6 +161,35 @@ commit 658e81d, layout of commit 4d309f8, 23 min 38 s). That run passed every
 check but ``faults``, where the planted cell (``cell_added``) overlapped a
 used spare and stopped the build's extraction; the fault now puts its buffer
 in place of a decap cell. The release run is recorded in Release 2.1.
+
+Sign-off
+--------
+
+The second whole run's worst setup path at SS is the new detect
+(``timing/func/SS/setup.rpt``, times in ns)::
+
+    Startpoint: u_pass_control.clips[1]$_DFFE_PP_
+    Endpoint: u_pass_control.clips[9]$_DFFE_PP_
+         4    4.7942    0.0525    0.0573    0.6874 v _049219_/Y (OR5x1_ASAP7_75t_SL)
+         1    2.5158    0.0695    0.0413    0.7287 ^ spare_6_OAI22x1_9/Y (OAI22x1_ASAP7_75t_R)
+        13   11.3447    0.0979    0.1028    0.8315 ^ _049132_/Y (AO33x2_ASAP7_75t_R)
+        23   15.6903    0.1023    0.0758    0.9073 ^ rebuffer2020/Y (BUFx2_ASAP7_75t_L)
+         1    0.5847    0.0244    0.0739    0.9812 ^ _049173_/Y (AO332x1_ASAP7_75t_R)
+         1    0.5873    0.0144    0.0325    1.0137 ^ _049174_/Y (AND2x2_ASAP7_75t_R)
+                                            1.0539   data required time
+                                            0.0402   slack (MET)
+
+and its other lines::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  mutants      2 of 2 items passed   (30 of 30, and 20 of 20 control)
+    PASS  ir           2 of 2 items passed   (VDD 2.3586 %, VSS 2.3533 %)
+
+The parentheses above hold the items' texts, shortened. Its report gives
+``nets_rerouted`` 27 and ``cells_added``, ``cells_removed``, ``cells_moved``
+and ``cells_resized`` 0.
 
 Masks
 -----
