@@ -188,7 +188,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_clock_figures cts_tree
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+if {!$hold_alone} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+}
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 

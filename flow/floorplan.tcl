@@ -39,6 +39,14 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin}]
 set die_y1 [expr {$core_y1 + $core_margin}]
 
+# A level with a fixed slot takes its die and core as given.
+if {[llength $fixed_outline]} {
+    lassign $fixed_outline die_x1 die_y1 core_x0 core_y0 core_x1 core_y1
+    set core_width [expr {$core_x1 - $core_x0}]
+    set core_height [expr {$core_y1 - $core_y0}]
+    puts "floorplan: fixed die and core"
+}
+
 # A layout that replaces a released one keeps its die and core instead.
 if {$outline_def ne ""} {
     set outline [def_outline $outline_def]
@@ -94,6 +102,10 @@ set image_master [[dict get $image_banks 0] getMaster]
 set image_width [expr {[$image_master getWidth] / double($dbu)}]
 set image_height [expr {[$image_master getHeight] / double($dbu)}]
 
+if {$bank_arrangement ne "bands"} {
+    source [file join $flow_dir feed_banks.tcl]
+} else {
+
 # Rotation group r owns correction banks 2r (MY, pins east) and 2r+1 (R0,
 # pins west), which face each other across its logic area. Groups 0 and 1
 # stand in the north band, groups 2 and 3 in the south band.
@@ -126,6 +138,7 @@ set pin_window_y0 [expr {$middle_y0 + $image_height}]
 set pin_window_y1 $middle_y1
 if {$pin_window_y1 - $pin_window_y0 < 10.0} {
     error "floorplan: only [expr {$pin_window_y1 - $pin_window_y0}] um between the image banks"
+}
 }
 
 foreach inst [$block getInsts] {
@@ -174,17 +187,66 @@ set macro_count [llength $boxes]
 lassign [list [to_dbu $core_x0] [to_dbu $core_y0] [to_dbu $core_x1] [to_dbu $core_y1]] cx0 cy0 cx1 cy1
 lappend boxes [list [expr {$cx0 - 1}] $cy0 $cx0 $cy1] [list $cx1 $cy0 [expr {$cx1 + 1}] $cy1] \
     [list $cx0 [expr {$cy0 - 1}] $cx1 $cy0] [list $cx0 $cy1 $cx1 [expr {$cy1 + 1}]]
+# A level that sets open_pin_gaps leaves a gap in front of a bank's pin face
+# open, for the read registers and hold buffers. Pins face east on MY banks
+# and west on R0 banks.
+set pin_faces {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend pin_faces [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    }
+}
 set blockages 0
+set open_gaps 0
 for {set i 0} {$i < $macro_count} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
         set region [gap_region [lindex $boxes $i] [lindex $boxes $j] [to_dbu $blockage_gap]]
         if {$region ne ""} {
+            lassign $region rx0 ry0 rx1 ry1
+            set faces [list [lindex $pin_faces $i]]
+            if {$j < $macro_count} {
+                lappend faces [lindex $pin_faces $j]
+            }
+            set beside [expr {$rx1 - $rx0 == ([lindex $boxes $j 0] > [lindex $boxes $i 2]
+                ? [lindex $boxes $j 0] - [lindex $boxes $i 2] : [lindex $boxes $i 0] - [lindex $boxes $j 2])}]
+            if {$open_pin_gaps && $beside && ($rx0 in $faces || $rx1 in $faces)} {
+                incr open_gaps
+                continue
+            }
             odb::dbBlockage_create $block {*}$region
             incr blockages
         }
     }
 }
-puts "floorplan: $blockages placement blockages in narrow gaps"
+puts "floorplan: $blockages placement blockages in narrow gaps, $open_gaps gaps left open at pin faces"
+
+# A level that sets cut_blocked_rows drops each row piece that lies across
+# its whole length under a blockage, with its taps, so that no fixed cell
+# stands there.
+if {$cut_blocked_rows} {
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
+                && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+                foreach inst [$block getInsts] {
+                    set inside [$inst getBBox]
+                    if {[$inside xMin] >= [$box xMin] && [$inside xMax] <= [$box xMax]
+                        && [$inside yMin] >= [$box yMin] && [$inside yMax] <= [$box yMax]} {
+                        odb::dbInst_destroy $inst
+                    }
+                }
+                odb::dbRow_destroy $row
+                incr cut
+                break
+            }
+        }
+    }
+    puts "floorplan: $cut row pieces under blockages dropped"
+}
 
 # PINS
 source [file join $flow_dir pins.tcl]

@@ -6,6 +6,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 NETLIST ?= $(BUILD_DIR)/synth/projector.v
 FLOW_SDC ?= constraints/flow.sdc
 FINAL_SOURCE_STAGE ?= route
+ROUTE_SOURCE_STAGE ?= cts
 
 export PLATFORM_DIR TECH_DIR PNR_DIR VIEWS_DIR PNR_THREADS
 export NETLIST
@@ -44,11 +45,20 @@ $(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flo
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl
 	$(call RUN_STAGE,cts)
 
-$(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb $(FLOW_COMMON) flow/route.tcl
+$(PNR_DIR)/route.odb: $(PNR_DIR)/$(ROUTE_SOURCE_STAGE).odb $(FLOW_COMMON) flow/route.tcl
 	$(call RUN_STAGE,route)
 
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb $(FLOW_COMMON) flow/eco.tcl
 	$(call RUN_STAGE,eco)
+
+# HOLD WITH THE FAST CORNER ALONE
+# Levels that set hold_alone repair hold in sessions of their own: after the
+# tree, before routing starts, and after the timing ECO.
+$(PNR_DIR)/cts_hold.odb: $(PNR_DIR)/cts.odb $(FLOW_COMMON) flow/hold.tcl
+	HOLD_FROM=cts HOLD_TO=cts_hold $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/cts_hold.log flow/hold.tcl
+
+$(PNR_DIR)/hold.odb: $(PNR_DIR)/eco.odb $(FLOW_COMMON) flow/hold.tcl flow/eco.tcl
+	HOLD_FROM=eco HOLD_TO=hold $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/hold.log flow/hold.tcl
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINAL_SOURCE_STAGE).odb $(FLOW_COMMON) flow/final.tcl
 	$(call RUN_STAGE,final)
@@ -59,7 +69,8 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINAL_SOURCE_STAGE).odb $(FLOW_COMMON) flow/f
 # that an unchanged rebuild still equals the copy kept in views/. A shallow
 # clone has no such history and names no commit.
 VIEW_SOURCES := $(RTL) $(SDC) $(FLOW_SDC) $(SYNTH_SCRIPT) scripts/reduce_stack.tcl $(FLOW_COMMON) \
-	$(addprefix flow/,banks.tcl outline.tcl floorplan.tcl pins.tcl power_grid.tcl scan.tcl place.tcl spares.tcl cts.tcl route.tcl eco.tcl final.tcl views.tcl)
+	$(addprefix flow/,banks.tcl outline.tcl floorplan.tcl pins.tcl power_grid.tcl scan.tcl place.tcl spares.tcl cts.tcl route.tcl eco.tcl hold.tcl final.tcl views.tcl) \
+	$(VIEW_EXTRA_SOURCES)
 VIEW_TEXT := $(addprefix $(VIEWS_DIR)/,projector.lef projector_ss.lib projector_tt.lib projector_ff.lib \
 	projector_func.sdc projector_shift.sdc)
 

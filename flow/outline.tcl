@@ -74,3 +74,38 @@ proc place_pins_from_def {path} {
     }
     puts "outline: $placed pins placed from $path"
 }
+
+# RELEASED PIN ORDER
+# The signal pins of each edge of a released DEF, sorted along the edge.
+proc released_order {path} {
+    set text [read_def_text $path]
+    regexp -line {^UNITS DISTANCE MICRONS (\d+) ;} $text -> units
+    regexp -line {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> dx0 dy0 dx1 dy1
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "pins: no pins in $path"
+    }
+    set edges [dict create left {} right {} bottom {} top {}]
+    foreach pin [regexp -all -inline {\n\s*- [^;]*;} $section] {
+        if {[string match "*+ SPECIAL*" $pin]} {
+            continue
+        }
+        if {![regexp {^\s*- (\S+) } [string trimleft $pin "\n"] -> name] ||
+            ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N } $pin -> px py]} {
+            error "pins: pin not read in $path: [string trim $pin]"
+        }
+        set name [string map {\\ {}} $name]
+        if {$px == min($px, $py, $dx1 - $px, $dy1 - $py)} {
+            dict lappend edges left [list $py $name]
+        } elseif {$dx1 - $px == min($px, $py, $dx1 - $px, $dy1 - $py)} {
+            dict lappend edges right [list $py $name]
+        } elseif {$py == min($px, $py, $dx1 - $px, $dy1 - $py)} {
+            dict lappend edges bottom [list $px $name]
+        } else {
+            dict lappend edges top [list $px $name]
+        }
+    }
+    dict for {edge pins} $edges {
+        dict set edges $edge [lmap pin [lsort -integer -index 0 $pins] {lindex $pin 1}]
+    }
+    return $edges
+}

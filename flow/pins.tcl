@@ -2,6 +2,10 @@ if {$outline_def ne ""} {
     place_pins_from_def $outline_def
     return
 }
+if {$pin_order_def ne ""} {
+    source [file join $flow_dir ordered_pins.tcl]
+    return
+}
 
 set image_banks [find_bank $image_bank_master g_image_bank]
 set correction_banks [find_bank $correction_bank_master g_correction_bank]

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage cts
+load_stage $route_source_stage
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
@@ -15,7 +15,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+if {!$hold_alone} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+}
 detailed_placement -max_displacement $max_displacement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file [file join $pnr_dir route_congestion_repair.rpt]

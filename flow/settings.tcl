@@ -12,6 +12,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC* ICGx*_AS
 
 # FLOORPLAN
 set outline_def ""                      ;# a released layout whose die, core and pins are kept
+set fixed_outline {}                    ;# die width and height, core x0 y0 x1 y1, in um, if not sized
+set bank_arrangement bands              ;# bands: groups in north and south bands, image banks on the edges
+set pin_order_def ""                    ;# a released layout whose pin order along each edge is kept
+set open_pin_gaps 0                     ;# leave narrow gaps in front of a bank's pin face unblocked
+set cut_blocked_rows 0                  ;# drop row pieces, with their taps, that lie under a blockage
 set core_utilization 0.48
 set core_aspect 1.25                    ;# width over height
 set core_margin 2.16
@@ -83,12 +88,15 @@ set clock_wire_layer M5
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 20                      ;# ps, at the fast corner
+set hold_alone 0                        ;# repair hold in sessions of its own, with the fast corner alone
+set route_source_stage cts              ;# the stage that routing starts from
 set hold_setup_margin 20                ;# ps of setup slack that hold buffers must leave
 
 # TIMING ECO
 set final_source_stage route            ;# the stage that the final database is written from
 set eco_setup_margin 5                  ;# ps at SS, with extracted parasitics
 set eco_hold_margin 5                   ;# ps at FF
+set eco_extract_for_timing 0            ;# time the ECO with the extracted wires (else without them)
 
 # ROUTING
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.30 M5 0.25 M6 0.20 M7 0.20}

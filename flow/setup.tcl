@@ -74,7 +74,7 @@ proc report_clock_figures {stage} {
     global pnr_dir clock_port
     set figures [open [file join $pnr_dir clock_$stage.txt] w]
     puts $figures "corner insertion_ps latency_spread_ps"
-    foreach corner {slow fast} {
+    foreach corner [dict keys $::corner_processes] {
         sta::redirect_string_begin
         report_clock_latency -clock $clock_port -corner $corner -digits 1
         set text [sta::redirect_string_end]

@@ -65,7 +65,7 @@ if {[file exists [file join $check_dir floorplan.txt]]} {
 set core [$block getCoreArea]
 if {![dict exists $figures start_utilization]} {
     fail "no starting utilization recorded"
-} elseif {$outline_def eq "" && abs([dict get $figures start_utilization] - 0.48) > 0.01} {
+} elseif {$outline_def eq "" && ![llength $fixed_outline] && abs([dict get $figures start_utilization] - 0.48) > 0.01} {
     fail [format "starting utilization %.1f%%, not 48%%" [expr {100 * [dict get $figures start_utilization]}]]
 } else {
     pass [format "starting utilization %.1f%%" [expr {100 * [dict get $figures start_utilization]}]]
@@ -96,6 +96,68 @@ if {$outline_def ne ""} {
     pass [format "utilization %.1f%% after placement, cells, taps and banks over the core" \
         [expr {100 * $used / ([microns [$core dx]] * [microns [$core dy]])}]]
 }
+# A level with a fixed slot keeps that die and core, and its utilization at
+# the start, after placement and on the final layout is reported.
+proc area_of_components {path} {
+    set channel [open $path r]
+    set inside 0
+    set used 0.0
+    while {[gets $channel line] >= 0} {
+        if {!$inside} {
+            set inside [regexp {^COMPONENTS \d+ ;} $line]
+            continue
+        }
+        if {[string match "END COMPONENTS*" $line]} {
+            break
+        }
+        if {![regexp {^\s*- \S+ (\S+)} $line -> master]} {
+            continue
+        }
+        set cell [[ord::get_db] findMaster $master]
+        if {$cell eq "NULL"} {
+            close $channel
+            error "no master $master for a component of $path"
+        }
+        if {[$cell getType] ni {CORE_SPACER}} {
+            set used [expr {$used + [microns [$cell getWidth]] * [microns [$cell getHeight]]}]
+        }
+    }
+    close $channel
+    if {!$inside} {
+        error "no components in $path"
+    }
+    return $used
+}
+
+if {[llength $fixed_outline]} {
+    lassign $fixed_outline die_width die_height core_x0 core_y0 core_x1 core_y1
+    set die [$block getDieArea]
+    foreach {name box want} [list die $die [list 0 0 $die_width $die_height] core $core [list $core_x0 $core_y0 $core_x1 $core_y1]] {
+        set here [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [microns $value]}]
+        set there [lmap value $want {format %.3f $value}]
+        if {$here ne $there} {
+            fail "$name $here differs from the slot's $there"
+        } else {
+            pass "$name $here as the slot gives"
+        }
+    }
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE_SPACER}} {
+            set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    pass [format "utilization %.1f%% after placement, cells, taps and banks over the core" [expr {100 * $used / $core_area}]]
+    set final_def [file join $check_dir projector.def]
+    if {[file exists $final_def]} {
+        pass [format "utilization %.1f%% on the final layout, fill left out" [expr {100 * [area_of_components $final_def] / $core_area}]]
+    } else {
+        puts "note final utilization not reported, since $check_dir holds no final DEF"
+    }
+}
+
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - $core_aspect) > 0.02} {
     fail [format "core aspect %.3f, not %.2f" $aspect $core_aspect]
@@ -122,13 +184,72 @@ dict for {index inst} $correction_banks {
         fail "correction bank $index is [$inst getOrient] at y [microns [$box yMin]], wants $want in the [expr {$north ? "north" : "south"}] band"
     }
 }
-dict for {index inst} $image_banks {
-    set want [expr {$index % 2 ? "R0" : "MY"}]
-    set box [$inst getBBox]
-    set on_edge [expr {$index % 2 ? [$box xMax] == [$core xMax] : [$box xMin] == [$core xMin]}]
-    set upper_half [expr {[$box yMin] > $middle_y}]
-    if {[$inst getOrient] ne $want || !$on_edge || $upper_half != ($index < 2)} {
-        fail "image bank $index is [$inst getOrient] at x [microns [$box xMin]] y [microns [$box yMin]], wants $want on the [expr {$index % 2 ? "east" : "west"}] edge"
+if {$bank_arrangement eq "bands"} {
+    dict for {index inst} $image_banks {
+        set want [expr {$index % 2 ? "R0" : "MY"}]
+        set box [$inst getBBox]
+        set on_edge [expr {$index % 2 ? [$box xMax] == [$core xMax] : [$box xMin] == [$core xMin]}]
+        set upper_half [expr {[$box yMin] > $middle_y}]
+        if {[$inst getOrient] ne $want || !$on_edge || $upper_half != ($index < 2)} {
+            fail "image bank $index is [$inst getOrient] at x [microns [$box xMin]] y [microns [$box yMin]], wants $want on the [expr {$index % 2 ? "east" : "west"}] edge"
+        }
+    }
+} else {
+    # Image banks 0 and 1 stand on the west (MY) and east (R0) edges, 2 and
+    # 3 inboard on the west and east, turned as the arrangement says, and
+    # each bank within feed_tolerance of a feed point of its own.
+    set inner [dict get {centre {MY R0} pairs {R0 MY}} $bank_arrangement]
+    foreach {index want where} [list 0 MY west 1 R0 east 2 [lindex $inner 0] inner 3 [lindex $inner 1] inner] {
+        set inst [dict get $image_banks $index]
+        set box [$inst getBBox]
+        set placed [switch $where {
+            west  {expr {[$box xMin] == [$core xMin]}}
+            east  {expr {[$box xMax] == [$core xMax]}}
+            inner {expr {[$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]}}
+        }]
+        if {[$inst getOrient] ne $want || !$placed} {
+            fail "image bank $index is [$inst getOrient] at x [microns [$box xMin]], wants $want [expr {$where eq "inner" ? "inboard" : "on the $where edge"}]"
+        }
+    }
+    proc feed_grid {low high} {
+        set count [expr {int(floor(($high - $low) / $::feed_pitch)) + 1}]
+        set start [expr {$low + (($high - $low) - ($count - 1) * $::feed_pitch) / 2.0}]
+        set points {}
+        for {set step 0} {$step < $count} {incr step} {
+            lappend points [expr {$start + $step * $::feed_pitch}]
+        }
+        return $points
+    }
+    set points {}
+    foreach y [feed_grid [microns [$core yMin]] [microns [$core yMax]]] {
+        foreach x [feed_grid [microns [$core xMin]] [microns [$core xMax]]] {
+            lappend points [list $x $y]
+        }
+    }
+    set taken {}
+    foreach {kind banks} [list correction $correction_banks image $image_banks] {
+        dict for {index inst} $banks {
+            set box [$inst getBBox]
+            set cx [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+            set cy [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+            set best ""
+            set distance 1e9
+            foreach point $points {
+                set d [expr {hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy)}]
+                if {$d < $distance} {
+                    set distance $d
+                    set best $point
+                }
+            }
+            if {$distance > $feed_tolerance} {
+                fail [format "%s bank %d stands %.2f um from the nearest feed point" $kind $index $distance]
+            } elseif {$best in $taken} {
+                fail [format "%s bank %d shares the feed point at %.2f %.2f" $kind $index {*}$best]
+            } else {
+                lappend taken $best
+                puts [format "ok   %s bank %d %.2f um from the feed point at %.2f %.2f" $kind $index $distance {*}$best]
+            }
+        }
     }
 }
 if {$failures == 0} {
@@ -247,6 +368,40 @@ if {$misplaced} {
     fail "$misplaced ports off their edge or layer"
 } else {
     pass "$checked ports on their edges and layers"
+}
+
+# PIN ORDER
+# A level that keeps a released pin order must show each edge's pins in
+# that order.
+if {$pin_order_def ne ""} {
+    source [file join $root flow outline.tcl]
+    set released [released_order $pin_order_def]
+    set here {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set edge [lindex [lsort -real -index 1 [list [list left [expr {$x - [$die xMin]}]] \
+            [list right [expr {[$die xMax] - $x}]] [list bottom [expr {$y - [$die yMin]}]] \
+            [list top [expr {[$die yMax] - $y}]]]] 0 0]
+        dict lappend here $edge [list [expr {$edge in {left right} ? $y : $x}] [$bterm getName]]
+    }
+    foreach edge {left right bottom top} {
+        set order [lmap pin [lsort -integer -index 0 [expr {[dict exists $here $edge] ? [dict get $here $edge] : {}}]] {lindex $pin 1}]
+        set want [dict get $released $edge]
+        if {$order ne $want} {
+            set index 0
+            while {[lindex $order $index] eq [lindex $want $index]} {
+                incr index
+            }
+            fail "pin order on the $edge edge departs from $pin_order_def at position $index ([lindex $order $index], wants [lindex $want $index])"
+        } else {
+            pass "[llength $order] pins on the $edge edge in the order of $pin_order_def"
+        }
+    }
 }
 
 # SUPPLY PINS

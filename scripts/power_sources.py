@@ -19,15 +19,26 @@ args = parser.parse_args()
 
 text = open(args.def_path).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
-corners = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-width, height = corners[2] - corners[0], corners[3] - corners[1]
+
+# The core is the extent of the rows, which the banks only cut. Its top is
+# the highest row's bottom plus the row pitch.
+rows = [(int(x), int(y), int(count) * int(step))
+        for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
+if not rows:
+    sys.exit(f"FAIL no rows in {args.def_path}")
+row_ys = sorted({y for x, y, length in rows})
+row_pitch = min(b - a for a, b in zip(row_ys, row_ys[1:]))
+core = [min(x for x, y, length in rows) / units, row_ys[0] / units,
+        max(x + length for x, y, length in rows) / units, (row_ys[-1] + row_pitch) / units]
 
 
-# Feed points stand on a square grid centred on the die, as many as fit
-# inside it, and each moves sideways onto the nearest M7 strap of its net.
-def grid(length):
-    count = int(length // args.pitch) + 1
-    start = (length - (count - 1) * args.pitch) / 2
+# Feed points stand on a square grid counted and centred over the core, as
+# many as fit inside it, and each moves sideways onto the nearest M7 strap of
+# its net. Counted over the die, points could land on its edge, off every
+# strap.
+def grid(low, high):
+    count = int((high - low) // args.pitch) + 1
+    start = low + ((high - low) - (count - 1) * args.pitch) / 2
     return [start + step * args.pitch for step in range(count)]
 
 
@@ -38,7 +49,7 @@ for block in re.split(r"\n\s*- ", special)[1:]:
     straps = sorted({int(x) / units for x in re.findall(r"M7 \d+ \+ SHAPE STRIPE \( (\S+) \S+ \) \( \S+ \S+ \)", block)})
     if not straps:
         continue
-    points = [f'["M7", {min(straps, key=lambda x: abs(x - target)):.3f}, {y:.3f}]' for y in grid(height) for target in grid(width)]
+    points = [f'["M7", {min(straps, key=lambda x: abs(x - target)):.3f}, {y:.3f}]' for y in grid(core[1], core[3]) for target in grid(core[0], core[2])]
     lines.append(f"sources.{net} = [")
     for start in range(0, len(points), 4):
         lines.append("    " + ", ".join(points[start:start + 4]) + ",")
