@@ -72,6 +72,33 @@ FINAL_SOURCE_STAGE := eco
 SIM_PLUSARGS := +period_ns=0.833
 endif
 
+# COMPACT SLICE
+# With COMPACT=1 the synthesis, layout, view and check targets work on
+# release 3.0, the compact slice: release 1.0's RTL with release 1.1's patch
+# and its own saturation change, release 1.0's constraints, release 1.1's and
+# 2.1's patched bench, and its own build folders. Its layout settings file is
+# read after release 1.0's and replaces only the values that it changes.
+COMPACT ?=
+ifneq ($(COMPACT),)
+COMPACT_BUILD := $(BUILD)/compact
+RTL := $(addprefix $(COMPACT_BUILD)/src/,$(DESIGN_RTL))
+BENCH := $(addprefix $(BUILD)/eco/clipsat/src/,$(DESIGN_BENCH))
+CONFIG := signoff/projector_compact.toml
+SYNTH_DIR := $(COMPACT_BUILD)/synth
+NETLIST := $(SYNTH_DIR)/projector.v
+SYNTH_LOG := $(COMPACT_BUILD)/synth.log
+EQUIV_DIR := $(COMPACT_BUILD)/equiv
+SIM_DIR := $(COMPACT_BUILD)/sim
+override PNR_DIR := $(COMPACT_BUILD)/pnr
+override VIEWS_DIR := $(COMPACT_BUILD)/views
+FLOW_SETTINGS := compact/flow/settings.tcl
+OUTLINE_DEF := $(BUILD)/pnr/projector.def
+export FLOW_SETTINGS OUTLINE_DEF
+ROUTE_SOURCE_STAGE := cts_hold
+FINAL_SOURCE_STAGE := hold
+VIEW_EXTRA_SOURCES := eco/clips/rtl.patch compact/rtl.patch
+endif
+
 ECO ?=
 ifneq ($(ECO),)
 ECO_DIR := $(BUILD)/eco/$(ECO)
@@ -99,6 +126,8 @@ include scripts/grade.mk
 include scripts/clipsat.mk
 include scripts/saturation.mk
 include scripts/masks.mk
+include scripts/compact.mk
+include scripts/compact_saturation.mk
 
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
