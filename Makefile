@@ -92,8 +92,8 @@ SIM_DIR := $(COMPACT_BUILD)/sim
 override PNR_DIR := $(COMPACT_BUILD)/pnr
 override VIEWS_DIR := $(COMPACT_BUILD)/views
 FLOW_SETTINGS := compact/flow/settings.tcl
-OUTLINE_DEF := $(BUILD)/pnr/projector.def
-export FLOW_SETTINGS OUTLINE_DEF
+PIN_ORDER_VIEW := views/projector.lef
+export FLOW_SETTINGS
 ROUTE_SOURCE_STAGE := cts_hold
 FINAL_SOURCE_STAGE := hold
 VIEW_EXTRA_SOURCES := eco/clips/rtl.patch compact/rtl.patch

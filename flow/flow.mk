@@ -34,7 +34,7 @@ route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
 final: $(PNR_DIR)/projector.gds
 
-$(PNR_DIR)/floorplan.odb: $(NETLIST) $(FLOW_SDC) $(SDC) $(OUTLINE_DEF) $(TECH_LEF) $(FLOW_COMMON) \
+$(PNR_DIR)/floorplan.odb: $(NETLIST) $(FLOW_SDC) $(SDC) $(OUTLINE_DEF) $(PIN_ORDER_VIEW) $(TECH_LEF) $(FLOW_COMMON) \
 		flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl flow/scan.tcl
 	mkdir -p $(PNR_DIR)
 	$(call RUN_STAGE,floorplan)

@@ -74,7 +74,7 @@ set corner_windows [list [list $corner_start [expr {$corner_start + $corner_pin_
 set south_windows [list [list [expr {[lindex [bank_box $correction_banks 5] 2] + $halo_pin_side}] \
                               [expr {[lindex [bank_box $correction_banks 6] 0] - $halo_pin_side}]]]
 
-set order [released_order $pin_order_def]
+set order [released_order $pin_order_view]
 set south [dict get $order bottom]
 set corner_names {}
 set south_names {}
@@ -86,7 +86,7 @@ foreach name $south {
     }
 }
 if {[lrange $south 0 [expr {[llength $corner_names] - 1}]] ne $corner_names} {
-    error "pins: clk and rst_n do not lead the south edge of $pin_order_def"
+    error "pins: clk and rst_n do not lead the south edge of $pin_order_view"
 }
 place_in_windows left $pin_layer_horizontal $west_windows [dict get $order left]
 place_in_windows right $pin_layer_horizontal $east_windows [dict get $order right]
@@ -102,5 +102,5 @@ foreach bterm [$block getBTerms] {
 }
 set placed [expr {[llength [concat {*}[dict values $order]]]}]
 if {$placed != $signals} {
-    error "pins: $placed pins in $pin_order_def for $signals signal ports"
+    error "pins: $placed pins in $pin_order_view for $signals signal ports"
 }

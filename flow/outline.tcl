@@ -76,36 +76,41 @@ proc place_pins_from_def {path} {
 }
 
 # RELEASED PIN ORDER
-# The signal pins of each edge of a released DEF, sorted along the edge.
+# The signal pins of each edge of a released abstract, sorted along the
+# edge, each by the centre of its first shape.
 proc released_order {path} {
-    set text [read_def_text $path]
-    regexp -line {^UNITS DISTANCE MICRONS (\d+) ;} $text -> units
-    regexp -line {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> dx0 dy0 dx1 dy1
-    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
-        error "pins: no pins in $path"
-    }
+    set channel [open $path r]
     set edges [dict create left {} right {} bottom {} top {}]
-    foreach pin [regexp -all -inline {\n\s*- [^;]*;} $section] {
-        if {[string match "*+ SPECIAL*" $pin]} {
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*SIZE ([\d.]+) BY ([\d.]+) ;} $line -> width height]} {
             continue
         }
-        if {![regexp {^\s*- (\S+) } [string trimleft $pin "\n"] -> name] ||
-            ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N } $pin -> px py]} {
-            error "pins: pin not read in $path: [string trim $pin]"
-        }
-        set name [string map {\\ {}} $name]
-        if {$px == min($px, $py, $dx1 - $px, $dy1 - $py)} {
-            dict lappend edges left [list $py $name]
-        } elseif {$dx1 - $px == min($px, $py, $dx1 - $px, $dy1 - $py)} {
-            dict lappend edges right [list $py $name]
-        } elseif {$py == min($px, $py, $dx1 - $px, $dy1 - $py)} {
-            dict lappend edges bottom [list $px $name]
-        } else {
-            dict lappend edges top [list $px $name]
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+            set name $pin
+            set signal 0
+            set shape {}
+        } elseif {$name ne "" && [regexp {^\s*USE SIGNAL ;} $line]} {
+            set signal 1
+        } elseif {$name ne "" && $shape eq "" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+            set shape [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+        } elseif {$name ne "" && [regexp {^  END (\S+)$} $line -> pin] && $pin eq $name} {
+            if {$signal} {
+                if {$shape eq "" || ![info exists width]} {
+                    close $channel
+                    error "pins: pin $name has no shape or the abstract no size in $path"
+                }
+                lassign $shape x y
+                set edge [lindex [lsort -real -index 1 [list [list left $x] [list right [expr {$width - $x}]] \
+                    [list bottom $y] [list top [expr {$height - $y}]]]] 0 0]
+                dict lappend edges $edge [list [expr {$edge in {left right} ? $y : $x}] $name]
+            }
+            set name ""
         }
     }
+    close $channel
     dict for {edge pins} $edges {
-        dict set edges $edge [lmap pin [lsort -integer -index 0 $pins] {lindex $pin 1}]
+        dict set edges $edge [lmap pin [lsort -real -index 0 $pins] {lindex $pin 1}]
     }
     return $edges
 }

@@ -2,7 +2,7 @@ if {$outline_def ne ""} {
     place_pins_from_def $outline_def
     return
 }
-if {$pin_order_def ne ""} {
+if {$pin_order_view ne ""} {
     source [file join $flow_dir ordered_pins.tcl]
     return
 }

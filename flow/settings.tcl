@@ -14,7 +14,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICGx*DC* ICGx*_AS
 set outline_def ""                      ;# a released layout whose die, core and pins are kept
 set fixed_outline {}                    ;# die width and height, core x0 y0 x1 y1, in um, if not sized
 set bank_arrangement bands              ;# bands: groups in north and south bands, image banks on the edges
-set pin_order_def ""                    ;# a released layout whose pin order along each edge is kept
+set pin_order_view ""                   ;# a released abstract whose pin order along each edge is kept
 set open_pin_gaps 0                     ;# leave narrow gaps in front of a bank's pin face unblocked
 set cut_blocked_rows 0                  ;# drop row pieces, with their taps, that lie under a blockage
 set core_utilization 0.48

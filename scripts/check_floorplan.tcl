@@ -370,12 +370,51 @@ if {$misplaced} {
     pass "$checked ports on their edges and layers"
 }
 
+# PINS BEHIND BANKS
+# A bank within the blockage width of an edge shuts the pins on that stretch
+# of the edge off from the core, since it blocks M1 to M4.
+set gap [expr {round($blockage_gap * [$block getDbUnitsPerMicron])}]
+set hidden 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set bank [$inst getBBox]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set along_y [expr {$y >= [$bank yMin] && $y <= [$bank yMax]}]
+                set along_x [expr {$x >= [$bank xMin] && $x <= [$bank xMax]}]
+                if {($x == [$die xMin] + ([$box xMax] - [$box xMin]) / 2 && [$bank xMin] - [$core xMin] < $gap && $along_y)
+                    || ($x == [$die xMax] - ([$box xMax] - [$box xMin]) / 2 && [$core xMax] - [$bank xMax] < $gap && $along_y)
+                    || ($y == [$die yMin] + ([$box yMax] - [$box yMin]) / 2 && [$bank yMin] - [$core yMin] < $gap && $along_x)
+                    || ($y == [$die yMax] - ([$box yMax] - [$box yMin]) / 2 && [$core yMax] - [$bank yMax] < $gap && $along_x)} {
+                    if {$hidden < 5} {
+                        fail "port [$bterm getName] stands behind [$inst getName]"
+                    }
+                    incr hidden
+                }
+            }
+        }
+    }
+}
+if {$hidden} {
+    fail "$hidden ports behind banks"
+} else {
+    pass "no port behind a bank"
+}
+
 # PIN ORDER
 # A level that keeps a released pin order must show each edge's pins in
 # that order.
-if {$pin_order_def ne ""} {
+if {$pin_order_view ne ""} {
     source [file join $root flow outline.tcl]
-    set released [released_order $pin_order_def]
+    set released [released_order $pin_order_view]
     set here {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
@@ -397,9 +436,9 @@ if {$pin_order_def ne ""} {
             while {[lindex $order $index] eq [lindex $want $index]} {
                 incr index
             }
-            fail "pin order on the $edge edge departs from $pin_order_def at position $index ([lindex $order $index], wants [lindex $want $index])"
+            fail "pin order on the $edge edge departs from $pin_order_view at position $index ([lindex $order $index], wants [lindex $want $index])"
         } else {
-            pass "[llength $order] pins on the $edge edge in the order of $pin_order_def"
+            pass "[llength $order] pins on the $edge edge in the order of $pin_order_view"
         }
     }
 }

@@ -49,11 +49,9 @@ compact-synth: $(COMPACT_SRC)/rtl.done
 	$(COMPACT_MAKE) synth
 
 compact-place: $(COMPACT_SRC)/rtl.done
-	$(MAKE) final
 	$(COMPACT_MAKE) place
 
 compact-final: $(COMPACT_SRC)/rtl.done
-	$(MAKE) final
 	$(COMPACT_MAKE) final
 
 compact-views: compact-final
@@ -95,6 +93,7 @@ compact-checks-bad: compact-views
 # extracted parasitics. Every part runs even when an earlier one fails.
 compact-signoff:
 	status=0; \
+	$(MAKE) final || status=1; \
 	$(MAKE) compact-views || status=1; \
 	$(MAKE) compact-synth compact-design || status=1; \
 	$(COMPACT_MAKE) $(COMPACT_POWER_CHECKS) || status=1; \

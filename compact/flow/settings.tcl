@@ -20,8 +20,9 @@ set feed_pitch 40.0                     ;# the feed-point grid, counted and cent
 set feed_tolerance 5.0                  ;# a bank's centre from its feed point, at most
 set core_aspect 1.268
 
-# The pins keep release 1.0's order along each edge.
-set pin_order_def $::env(OUTLINE_DEF)
+# The pins keep the order along each edge of release 1.0's abstract, as
+# handed to integration.
+set pin_order_view views/projector.lef
 set open_pin_gaps 1
 set cut_blocked_rows 1
 set pin_window_margin 1.08              ;# pins keep this far from a bank's corner
@@ -50,11 +51,15 @@ set spare_groups 46
 # Hold is repaired in sessions of their own that time the fast corner alone,
 # as sign-off times it.
 set hold_alone 1
+set route_source_stage cts_hold
 
 # TIMING ECO
 # The extraction must reach the timer, or the ECO times the routed layout
-# without its wires (LPN-0014) and reads setup about 40 ps too good.
+# without its wires (LPN-0014). The flow's extraction reads about 19% more
+# wire capacitance than sign-off's from the same rules, so its setup is
+# pessimistic and the ECO repairs setup to zero in its own terms. Hold reads
+# alike in both, and gets 10 ps.
 set final_source_stage hold
 set eco_extract_for_timing 1
-set eco_setup_margin 20
-set eco_hold_margin 5
+set eco_setup_margin 0
+set eco_hold_margin 10
