@@ -189,8 +189,10 @@ early-synth: $(NETLIST)
 # comes before the own checks, so that the routed clock check reads its
 # extracted parasitics. Release 1.0 is signed off first, then the clips ECO,
 # which starts from its final database, then the 1.2 GHz grade, which keeps
-# its outline and pins, and last release 2.1, the metal-only edit of the
-# grade's final database. Every part runs even when an earlier one fails.
+# its outline and pins, then release 2.1, the metal-only edit of the
+# grade's final database, and then the compact slice, a layout of its own in
+# the accelerator's 150 x 120 um slot. Every part runs even when an earlier
+# one fails.
 signoff: $(FINAL_GDS) views
 	status=0; \
 	$(MAKE) check-power-sources check-power-sources-bad || status=1; \
@@ -200,6 +202,7 @@ signoff: $(FINAL_GDS) views
 	$(MAKE) clips-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) clipsat-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 ci:

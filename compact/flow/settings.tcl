@@ -29,8 +29,10 @@ set pin_window_margin 1.08              ;# pins keep this far from a bank's corn
 
 # PLACEMENT
 # About 60% of the core at the start, counting cells and banks, against 48%
-# for release 1.0.
-set place_density 0.78
+# for release 1.0. With a site of padding on each side the cells take
+# 8,278 um2 of the 10,283 um2 of rows left free by the banks, keep-outs and
+# blockages, 80.5%, so the density is 0.81.
+set place_density 0.81
 
 # Spare groups for metal-only fixes, about 1% of the cells, as in release
 # 2.0. The kit has no MUX2, so AO22 with one of the inverters on its select
