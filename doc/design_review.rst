@@ -708,3 +708,150 @@ that its next state equals the patched RTL's for every input, a core reset
 in the cycle of a clipped write and scan mode included, and checked the
 cone with unknown inputs from power-up. That proof is not a project check;
 sign-off's ``equiv`` covers the same ground.
+
+Release 3.0 review
+------------------
+
+The change request for the compact slice was reviewed before it was issued
+(P1 to P5, with lesser points L1 to L4). The plan in the specification
+(Release 3.0: the compact slice) and the first placed and routed trial made
+from it (arrangement "centre", with the "pairs" arrangement beside it) were
+then reviewed once more, with the request, the plan, the scripts, the trial
+databases and their sign-off timing, power and drop, by a reviewer with no
+part in them (R1 to R8). R1 and R4 changed the flow and R5 to R8 the checks
+and records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Feed points counted over a 120 um die give four rows at y 0, 40, 80
+       and 120 um, and the north and south rows lie off every M7 strap, so
+       the drop check cannot run.
+     - serious
+     - The grid is counted and centred over the core: 4 x 3 points a rail on
+       the compact core, release 1.0's 20 a rail unchanged.
+     - ``make check-power-sources`` on every level and its bad case; the
+       release 1.0, 2.0 and 2.1 configurations pass it unchanged
+   * - P2
+     - Two correction banks on one feed point load it with about 34 mA and
+       would drop about 4.3%.
+     - serious
+     - Each bank stands on a feed point of its own; the drop was solved on
+       two placed and routed arrangements before one was chosen.
+     - the floorplan check (feed-point distance and sharing) and its bad
+       case; sign-off ``ir``; runs/floorplan_compact.rst
+   * - P3
+     - A core sized from utilization is off the macro grid and the die
+       falls outside any bound near 18,000 um2.
+     - serious
+     - The die is fixed at 150.0 x 120.0 um and the core at 145.152 x
+       114.48 um from (2.16, 2.16).
+     - sign-off ``goals`` (die area); the floorplan check and its bad case
+       (die of 150.5 um)
+   * - P4
+     - The floorplan check holds 48% starting utilization, and release 1.0's
+       placement density stops global placement at about 69% cell density.
+     - serious
+     - The slot replaces the 48% rule for this level, the check reports the
+       utilization, and placement runs at a density of 0.78.
+     - ``make COMPACT=1 check-floorplan``; CI's placement of the compact
+       slice
+   * - P5
+     - Release 2.1's RTL patch does not apply to release 1.1's pass control,
+       so equivalence would have no reference.
+     - serious
+     - The compact slice carries its own saturation change on release 1.1's
+       pass control.
+     - sign-off ``equiv``; ``make compact-saturation`` and its bad case on
+       release 1.1
+   * - L1
+     - A gap of under 10 um in front of a bank's pin face would be blocked,
+       leaving no room for read registers and hold buffers.
+     - minor
+     - Such gaps are left open (none arises in the chosen arrangement).
+     - the floorplan log's count of open gaps
+   * - L2
+     - The clock pin or its root buffer could land over a bank.
+     - minor
+     - The clock pin stands 8 um from the south-west bank's pin face, clear
+       of every bank, with the root buffer beside it.
+     - the floorplan check (pins behind banks) and its bad case
+   * - L3
+     - 271 tile pins need a north window.
+     - minor
+     - The north window between groups 0 and 1 is 27.6 um, about two M5
+       tracks a pin.
+     - the floorplan check (edges, layers, order)
+   * - L4
+     - The die-area bounds allowed more than the slot.
+     - minor
+     - The limits hold 17,999 to 18,001 um2.
+     - sign-off ``goals``
+   * - R1
+     - Routing loaded the tree's database, not the one that the first hold
+       repair wrote, so about 4,200 hold buffers never reached the layout and
+       1,636 went in on the routed database instead.
+     - serious
+     - The compact settings route from ``cts_hold``; the second build reads
+       +5.1 ps of hold after routing and adds 142 cells on the routed
+       database.
+     - the route log's database line; runs/closure_compact.rst
+   * - R2
+     - The last hold margin of 5 ps was less than the 4.7 ps that the flow
+       and sign-off differed by on one input path.
+     - minor
+     - The hold ECO repairs to 10 ps at the fast corner.
+     - sign-off ``slack`` at FF
+   * - R3
+     - Hold sessions with the fast corner alone cannot guard setup at the
+       slow corner.
+     - minor
+     - The final stage reads setup at the slow corner from the extracted
+       wires and stops below zero.
+     - the final stage's log; sign-off ``slack`` at SS
+   * - R4
+     - Shared script changes stamp a new commit into every earlier release's
+       views, so their rebuilt comparison fails.
+     - serious
+     - Every release was rebuilt, its views compared line by line apart from
+       the stamp, and the restamped views committed.
+     - sign-off ``rebuilt`` on all five levels
+   * - R5
+     - The compact level was in neither CI nor ``make signoff``, and its
+       floorplan needed release 1.0 routed first.
+     - serious
+     - CI and ``make signoff`` run the compact slice; its pin order is read
+       from release 1.0's committed abstract.
+     - CI; ``make signoff``
+   * - R6
+     - The floorplan check passed a pin behind a bank, and its pin-order and
+       feed-point parts had no bad case.
+     - minor
+     - The check fails a pin behind a bank; bad cases move a pin behind
+       image bank 0, swap two east pins and move correction bank 5 6 um off
+       its point.
+     - sign-off ``faults`` (pin_behind_bank, pins_swapped,
+       bank_off_feed_point)
+   * - R7
+     - Global routing of the trial had 3,183 gcell edges over capacity,
+       about 45 times release 1.0's, mostly in the column of correction bank
+       1, image bank 2 and correction bank 5.
+     - minor
+     - Lower placement densities were placed and routed and the overflow is
+       recorded with the choice; detailed routing ends with no violation.
+     - runs/closure_compact.rst; sign-off ``routing``
+   * - R8
+     - The plan quoted sign-off's mean register arrival as insertion, cited
+       a missing record, and misstated the keep-outs.
+     - minor
+     - The specification gives the project clock script's insertion and
+       skew, the records exist, and the keep-outs read 2.16 um on both
+       sides of a bank in x.
+     - the clock-tree check; runs/floorplan_compact.rst

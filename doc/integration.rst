@@ -473,6 +473,26 @@ its saturating count (specification, Release 2.1), so 473 remain: 84 NOR2,
 Release 2.1's abstract and constraint views equal release 2.0's, and its
 timing views differ only in figures.
 
+The compact slice (release 3.0) holds 506 spare cells of the same kinds in 46
+groups on a grid of about 14.4 um, with the same ties, names, dont_touch and
+chained flops. Release 2.1's edit changed eleven of thirteen metal and via
+masks, because it destroyed and routed again whole nets (the write, the no
+write and the QN nets, several of which ran on M5 and M6), not only their new
+branches. A later metal-only edit of the compact slice keeps its masks down
+this way:
+
+* Spares are taken from the group nearest the logic to be changed, so that
+  every new net stays short enough for M2 to M4.
+* An existing net keeps its wires. Only the new branch is routed, from the
+  spare to the nearest point of the old route, and a net whose old route
+  must go is cut back to the branch point rather than drawn again whole.
+* The nets that the edit does not touch stay fixed during its route, and the
+  router's layers for the new wires stop at M4. A net that cannot close
+  there is reported before any upper layer is opened for it.
+* The masks that may change are listed before the edit and held in the
+  sign-off configuration's frozen layers, and a layer-by-layer comparison of
+  the GDS files against the released layout confirms them afterwards.
+
 Scan
 ~~~~
 

@@ -1296,3 +1296,206 @@ deposits into the count, by flop name in the netlist, and checks the counter
 rule above, a count that passes 2^31 - 1, and a read through AHB-Lite.
 Planted faults, each caught by a named check or run, are listed in the
 sign-off configuration.
+
+Release 3.0: the compact slice
+------------------------------
+
+The next accelerator carries sixteen slices in a denser array, and its
+floorplan gives each slice a slot of exactly 150.0 x 120.0 um (18,000 um2).
+Release 1.0's die is 166.32 x 133.92 um (22,274 um2), so the slot saves
+4,274 um2 a slice, about 68,400 um2 over sixteen. Release 3.0 is a new layout
+in that slot. Its sign-off name is ``projector_compact``.
+
+What stays
+~~~~~~~~~~
+
+* Function: release 1.1's, with release 2.1's counter rule (``CLIPS`` stops at
+  2^32 - 1, see "Release 2.1: CLIPS saturates", Counter rule).
+* Pipeline: release 1.0's. The grade's extra stages cost about 2,200 flops that
+  952 ps does not need.
+* Ports, register map, pin edges and the order of the pins along each edge, as
+  in release 1.0.
+* Every target but the outline: ``clk`` at 952 ps at SS with OCV, hold at FF,
+  ``hclk`` 2857 ps, shift 10 ns, 30 and 8 ps of uncertainty, the port budgets,
+  insertion at most 350 ps and skew at most 80 ps, SLVT at most 25% of cells,
+  seven layers, static drop at most 3% a rail with 4 and 6 mW a bank,
+  throughput 1.0 forward and at least 0.85 back on the same workload, the
+  five-cycle read-modify-write and the one-cycle forward.
+* Constraints: release 1.0's, unchanged.
+
+Sources
+~~~~~~~
+
+The sources are release 1.0's RTL with release 1.1's patch and a saturation
+change of their own (``compact/rtl.patch``), which gates ``pass_control``'s
+increment of ``clips`` while the count is all ones. Release 2.1's patch is
+written against the grade's pass control and does not apply. The bench is the
+locked bench with release 1.1's and release 2.1's bench patches. ``rtl/``,
+``tb/``, ``model/``, ``constraints/``, ``eco/`` and ``grade1200/`` are not
+edited. Synthesis is release 1.0's. Its first run gave 39,154 cells (10,768
+registers), 271 more than release 1.0's 38,883, and no RTL change beyond the
+two patches was needed.
+
+=========================  ============================================  ======================
+unit                       change from release 1.0                        registers (1.0 / 3.0)
+=========================  ============================================  ======================
+``pass_control``           ``CLIPS`` counter, held at 2^32 - 1            248 / 280
+``ahb_regs``               ``CLIPS`` read at 0x14                         418 / 418
+``scatter_add``            clip flag of each slot at stage 8              2,500 / 2,516
+``projector``              the count and the flags wired through          (top)
+every other unit           none                                           as release 1.0
+=========================  ============================================  ======================
+
+Register counts are those of the final layouts (release 1.0 as rebuilt, and
+the compact slice's "centre" trial).
+
+Outline
+~~~~~~~
+
+The die is 150.0 x 120.0 um and the core 145.152 x 114.48 um from
+(2.16, 2.16), on the macro grid (0.432 um across, 2.16 um up). The margins are
+2.16 um on the west and south and 2.688 and 3.36 um on the east and north, and
+the core's aspect is 1.268. The slot replaces release 1.0's rule of 48%
+starting utilization, so the floorplan check holds the die, the core, the pin
+edges and the pin order, and reports the utilization.
+
+=================================  ===========
+item                               area
+=================================  ===========
+cells after scan swap              6,352 um2
+12 banks                           3,692 um2
+core                               16,617 um2
+start, cells and banks             60.5%
+after placement, taps and spares   68.2%
+final layout, fill left out        70.7%
+=================================  ===========
+
+The utilization figures are those of the "centre" trial (Compact slice
+floorplan trial, in the run records); the final figures of the released
+layout are in the README. Global placement runs at a target density of 0.81
+instead of 0.60. With a site of padding on each side of every cell, the cells
+take 8,278 um2 of the 10,283 um2 of rows that the banks, keep-outs and
+blockages leave free (80.5%), and the placer refuses a lower density.
+
+Feed points
+~~~~~~~~~~~
+
+The feed points stand on a 40 um grid counted and centred over the core, as
+many as fit inside it, each moved sideways onto the nearest M7 strap of its
+net. This gives release 1.0's 20 points a rail unchanged, and on the compact
+core four columns (x 14.74, 54.74, 94.74 and 134.74 um) by three rows
+(y 19.4, 59.4 and 99.4 um), 12 a rail. Counted over the die, the north and
+south rows would fall on the die's edge, off every strap.
+
+The banks draw 122.6 of release 1.0's 141.6 mW, about 17 mA a correction bank
+and 13 mA an image bank. Twelve points a rail for twelve banks leave no slack:
+two correction banks on one point would load it with about 34 mA, and scaling
+release 1.0's 2.17% by that current gives about 4.3%, over the limit. Each
+bank therefore stands on a feed point of its own.
+
+Bank placement
+~~~~~~~~~~~~~~
+
+The eight correction banks stand upright on the eight points of the south and
+north rows, flush with the core's edge: groups 0 and 1 in the north band,
+groups 2 and 3 in the south band. In each group bank ``2r`` (MY, pins east) and
+bank ``2r+1`` (R0, pins west) face each other across 31.7 um that holds the
+group's read-modify-write logic and the banks' hold buffers, as the 30 um
+areas of release 1.0 do. The four image banks stand in the middle row on its
+four points, 0 flush with the west edge (MY) and 1 flush with the east edge
+(R0), 2 and 3 centred on the inner columns. In the chosen arrangement
+("centre") the inner two face the crossbar between them (2 MY, 3 R0), so the
+read registers of all four banks meet the crossbar, the permutation units and
+the lanes in the middle band. The other arrangement placed in the trial
+("pairs") turns the inner two to face the edge bank of their side.
+
+=============  ======  ==================  ====================  ==========
+bank           orient  lower left (um)     feed point (um)       off point
+=============  ======  ==================  ====================  ==========
+correction 0   MY      10.368, 83.04       14.74, 99.40          0.5 um
+correction 1   R0      50.392, 83.04       54.74, 99.40          0.5 um
+correction 2   MY      90.72, 83.04        94.74, 99.40          0.5 um
+correction 3   R0      130.744, 83.04      134.74, 99.40         0.5 um
+correction 4   MY      10.368, 2.16        14.74, 19.40          0.5 um
+correction 5   R0      50.392, 2.16        54.74, 19.40          0.5 um
+correction 6   MY      90.72, 2.16         94.74, 19.40          0.5 um
+correction 7   R0      130.744, 2.16       134.74, 19.40         0.5 um
+image 0        MY      2.16, 49.68         14.74, 59.40          4.4 um
+image 1        R0      130.592, 49.68      134.74, 59.40         4.4 um
+image 2        MY      46.224, 49.68       54.74, 59.40          1.1 um
+image 3        R0      86.528, 49.68       94.74, 59.40          1.1 um
+=============  ======  ==================  ====================  ==========
+
+The distance runs from the bank's centre to its point, and the floorplan check
+holds it within 5 um. The edge image banks stand flush with the edge, 4.4 um
+off their points, so that no strip narrower than a cell row is left behind
+them.
+
+::
+
+                               north: tile port (M5)
+       +--------------------------------------------------------------+
+       |  [CB0>   group 0   <CB1]  tile port  [CB2>   group 1   <CB3] |
+       |                                                              |
+  west | [IB0>  decompressor  [IB2>  crossbar  <IB3]  line sums <IB1] | east
+  row  |        permute             lanes             ratio buffer    | ratio,
+  (M4) |                                                              | sums (M4)
+       |  [CB4>   group 2   <CB5]  AHB-Lite   [CB6>   group 3   <CB7] |
+       |       clk                                                    |
+       +--------------------------------------------------------------+
+                south: clk beside CB4, AHB-Lite and scan (M5)
+
+Keep-outs are release 1.0's: rows stop 2.16 um from each long side of a bank
+and 1.08 um from its short sides. The 8.4 um strips between the outer correction banks
+and the west and east edges carry placement blockages, and their row pieces
+and taps are taken out. A gap of under 10 um in front of a bank's pin face
+would be left open for the read registers and hold buffers; the chosen
+arrangement has none.
+
+Pins
+~~~~
+
+Each edge keeps release 1.0's pins in release 1.0's order, spread evenly over
+that edge's windows on the tracks of its layer. No pin stands behind a bank.
+
+==========  ========================  ====  =====  ==========================================  ==========
+edge        ports                     pins  layer  windows                                     mean pitch
+==========  ========================  ====  =====  ==========================================  ==========
+west        ``row_*``                 66    M4     11.8 um and 9.6 um above and below image    0.32 um
+                                                   bank 0
+east        ``ratio_*``, ``sum_*``    196   M4     the same beside image bank 1                0.11 um
+north       ``tile_*``                271   M5     27.6 um between groups 0 and 1              0.10 um
+south       ``hclk``, ``ahb_*``,      118   M5     27.6 um between groups 2 and 3              0.23 um
+            ``scan_*``
+south-west  ``clk``, ``rst_n``        2     M5     8 um beside correction bank 4's pin face
+==========  ========================  ====  =====  ==========================================  ==========
+
+The windows keep 1.08 um from the banks' corners on the west and east edges
+and a pin-side halo from the banks on the north and south. The east edge is
+the densest, at a little over two M4 tracks a pin. The clock pin stands in the
+south-west corner, clear of every bank, and the tree's root buffer beside it.
+
+Power grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's grid is kept, layers, widths and pitches (Power grid), with the
+M7 straps as the supply pins and M5 straps over the banks. On the "centre"
+trial it solved to 2.41% (16.9 mV) of static drop on VDD and 2.27% on VSS
+with every bank on its own point, so no pitch was changed. It takes 16.6% of
+the M5 track length over the core, 46.5% of M6 and 47.6% of M7 (project
+grid-track script on the same trial). The clock keeps release 1.0's
+structure (south-west pin, LVT root and trunk on M6 and M7 to the centre of
+the register mass, the tree builder below, leaf gates, the banks on the
+register tree) over the smaller outline. The README gives the insertion and
+skew of the final layout as the project's clock-tree script measures them,
+port driver, gates and derate in.
+
+Spare cells and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Spare cells follow release 2.0's scheme (Integration notes, Spare cells): 46
+groups of eleven cells, 506 in all (1.2% of the placed cells), on a grid of
+about 14.4 um, each group's scan flop in the chains, inputs tied low and
+``dont_touch`` set. Hold is repaired in sessions of their own that time the
+fast corner alone, as sign-off times it: once after the tree on the placed
+database and once after the timing ECO on the routed one.
