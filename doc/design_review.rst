@@ -760,7 +760,7 @@ and records.
        placement density stops global placement at about 69% cell density.
      - serious
      - The slot replaces the 48% rule for this level, the check reports the
-       utilization, and placement runs at a density of 0.78.
+       utilization, and placement runs without padding at a density of 0.72.
      - ``make COMPACT=1 check-floorplan``; CI's placement of the compact
        slice
    * - P5
@@ -844,8 +844,9 @@ and records.
        about 45 times release 1.0's, mostly in the column of correction bank
        1, image bank 2 and correction bank 5.
      - minor
-     - Lower placement densities were placed and routed and the overflow is
-       recorded with the choice; detailed routing ends with no violation.
+     - Placement with and without padding was placed, routed and timed, and
+       the overflow is recorded with the choice; detailed routing ends with
+       no violation.
      - runs/closure_compact.rst; sign-off ``routing``
    * - R8
      - The plan quoted sign-off's mean register arrival as insertion, cited

@@ -1372,10 +1372,13 @@ final layout, fill left out        70.7%
 
 The utilization figures are those of the "centre" trial (Compact slice
 floorplan trial, in the run records); the final figures of the released
-layout are in the README. Global placement runs at a target density of 0.81
-instead of 0.60. With a site of padding on each side of every cell, the cells
-take 8,278 um2 of the 10,283 um2 of rows that the banks, keep-outs and
-blockages leave free (80.5%), and the placer refuses a lower density.
+layout are in the README. The cells take 7,137 um2 of the 10,283 um2 of rows
+that the banks, keep-outs and blockages leave free (69.4%). Release 1.0's site
+of padding on each side of a cell would raise that to 80.5%, above which the
+placer refuses any density, so global placement runs without padding at a
+target density of 0.72 instead of 0.60. Placed and routed both ways, the
+layout without padding read 20 ps more setup at SS in sign-off for a little
+more overflow (Compact slice closure, in the run records).
 
 Feed points
 ~~~~~~~~~~~

@@ -29,10 +29,12 @@ set pin_window_margin 1.08              ;# pins keep this far from a bank's corn
 
 # PLACEMENT
 # About 60% of the core at the start, counting cells and banks, against 48%
-# for release 1.0. With a site of padding on each side the cells take
-# 8,278 um2 of the 10,283 um2 of rows left free by the banks, keep-outs and
-# blockages, 80.5%, so the density is 0.81.
-set place_density 0.81
+# for release 1.0. The cells take 7,137 um2 of the 10,283 um2 of rows left
+# free by the banks, keep-outs and blockages (69.4%). A site of padding on
+# each side would raise that to 80.5%, so the padding goes and the density
+# is 0.72, which placed and routed with 20 ps more setup at SS.
+set place_density 0.72
+set place_pad 0
 
 # Spare groups for metal-only fixes, about 1% of the cells, as in release
 # 2.0. The kit has no MUX2, so AO22 with one of the inverters on its select
