@@ -473,8 +473,8 @@ its saturating count (specification, Release 2.1), so 473 remain: 84 NOR2,
 Release 2.1's abstract and constraint views equal release 2.0's, and its
 timing views differ only in figures.
 
-The compact slice (release 3.0) holds 506 spare cells of the same kinds in 46
-groups on a grid of about 14.4 um, with the same ties, names, dont_touch and
+The compact slice (release 3.0) holds 484 spare cells of the same kinds in 44
+groups on a grid of 11.5 um, with the same ties, names, dont_touch and
 chained flops. Release 2.1's edit changed eleven of thirteen metal and via
 masks, because it destroyed and routed again whole nets (the write, the no
 write and the QN nets, several of which ran on M5 and M6), not only their new

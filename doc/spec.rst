@@ -1496,9 +1496,10 @@ port driver, gates and derate in.
 Spare cells and hold
 ~~~~~~~~~~~~~~~~~~~~
 
-Spare cells follow release 2.0's scheme (Integration notes, Spare cells): 46
-groups of eleven cells, 506 in all (1.2% of the placed cells), on a grid of
-about 14.4 um, each group's scan flop in the chains, inputs tied low and
-``dont_touch`` set. Hold is repaired in sessions of their own that time the
+Spare cells follow release 2.0's scheme (Integration notes, Spare cells): 44
+groups of eleven cells, 484 in all (1.14% of 42,472 placed cells), on a grid
+of 11.5 um, each group's scan flop in the chains, inputs tied low and
+``dont_touch`` set. The settings ask for 46 groups, and the grid pitch
+whose points that fit beside the banks come nearest to that count gives 44. Hold is repaired in sessions of their own that time the
 fast corner alone, as sign-off times it: once after the tree on the placed
 database and once after the timing ECO on the routed one.

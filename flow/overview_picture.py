@@ -121,8 +121,8 @@ for net in ("clk", "clock_trunk", "clock_tap"):
 
 # PINS
 for entry in section("PINS").split(";")[1:]:
-    match = re.search(r"- (\S+) .*?\+ PLACED \( (\S+) (\S+) \)", entry, re.S)
-    if not match:
+    match = re.search(r"- (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", entry, re.S)
+    if not match or re.search(r"\+ USE (POWER|GROUND)", entry):
         continue
     name, x, y = match[1], int(match[2]) / units, int(match[3]) / units
     colour = next(colour for prefix, colour in PIN_COLOURS if name.startswith(prefix))
