@@ -187,3 +187,39 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 9,096 um2 without macros
      - Release 2.1 edit
+   * - compact trial "centre" (6d2edd0)
+     - GDS, sign-off timing, power and drop
+     - +37.7 ps (sign-off)
+     - 0
+     - +5.9 ps (sign-off)
+     - 3,183 edges, 4,032 tracks
+     - 0
+     - 7,966 um2 without macros (flow)
+     - Compact slice floorplan trial
+   * - compact trial "pairs" (6d2edd0)
+     - GDS, sign-off timing, power and drop
+     - +36.1 ps (sign-off)
+     - 0
+     - +1.6 ps (sign-off)
+     - 3,683 edges, 4,756 tracks
+     - 0
+     - not taken
+     - Compact slice floorplan trial
+   * - compact, routed from the held tree, padding, density 0.81 (23bc221)
+     - GDS, sign-off timing
+     - +26.8 ps (sign-off)
+     - 0
+     - +15.3 ps (sign-off)
+     - 3,304 edges, 4,148 tracks
+     - 0
+     - 8,246 um2 without macros (flow)
+     - Compact slice closure
+   * - compact, no padding, density 0.72 (7fdb63e)
+     - GDS, whole sign-off (faults: 2 commands rebuilt the sources)
+     - +47.2 ps (sign-off)
+     - 0
+     - +12.3 ps (sign-off)
+     - 3,362 edges, 4,750 tracks
+     - 0
+     - 8,178 um2 without macros
+     - Compact slice closure

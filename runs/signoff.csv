@@ -63,3 +63,19 @@ projector_clips,setup_slack_ns,0.028442
 projector_clips,synth_cells,39234
 projector_clips,timed_endpoints,46694
 projector_clips,wire_length_um,448821
+projector_compact,bench_back_entries_per_cycle,1
+projector_compact,bench_forward_entries_per_cycle,1
+projector_compact,bench_row_to_sum_latency,12
+projector_compact,cell_area_um2,8177.82
+projector_compact,core_area_um2,16617
+projector_compact,die_area_um2,18000
+projector_compact,excepted_endpoints,2686
+projector_compact,exceptions,10
+projector_compact,hold_slack_ns,0.01235
+projector_compact,max_delays_ns,10.952
+projector_compact,period_ns,0.952
+projector_compact,power_mw,142.028
+projector_compact,setup_slack_ns,0.047158
+projector_compact,synth_cells,39142
+projector_compact,timed_endpoints,46790
+projector_compact,wire_length_um,416833
