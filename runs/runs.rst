@@ -223,3 +223,12 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 8,178 um2 without macros
      - Compact slice closure
+   * - release 3.0 (4bec57a)
+     - whole sign-off with --release
+     - +47.2 ps (sign-off)
+     - 0
+     - +12.3 ps (sign-off)
+     - 3,362 edges, 4,750 tracks
+     - 0
+     - 8,178 um2 without macros
+     - Release 3.0
