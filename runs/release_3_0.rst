@@ -50,4 +50,15 @@ Clean rebuild
 
 ``make signoff`` with ``PNR_THREADS=8`` and an empty ``HOME`` on a fresh clone
 of commit 4bec57a, with the locked limits beside it, started after the
-release run; its result is recorded below when it ends.
+release run and rebuilt every level from its sources. The first four ended
+as before, with every own check passing and every bad case failing on its
+line::
+
+    SIGNOFF PASS projector: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS projector_clips: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS projector_1200: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS projector_1200_clipsat: 32 passed; not applicable: antenna, levels
+
+The compact slice's whole sign-off in that clone had passed every check
+that had ended (lock to power) when this record was written, 3 h 18 min
+after the start; its end is not recorded here.
