@@ -59,6 +59,11 @@ line::
     SIGNOFF PASS projector_1200: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS projector_1200_clipsat: 32 passed; not applicable: antenna, levels
 
-The compact slice's whole sign-off in that clone had passed every check
-that had ended (lock to power) when this record was written, 3 h 18 min
-after the start; its end is not recorded here.
+The compact slice's whole sign-off in the clone then ended the same way, 3 h
+42 min after the start::
+
+    SIGNOFF PASS projector_compact: 32 passed; not applicable: antenna, levels
+
+Its own checks were still running when this record was written, so their
+end in the clone is not recorded here. They all passed on the same layout in
+the main build's ``make compact-signoff``.
