@@ -42,11 +42,23 @@ proc add_clock_buffer {name net_name master location input_net} {
 # clock pins. A gate counts by the registers behind it.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set port_sinks [$clock_net getITerms]
+proc bank_clock_pin {gate} {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] isBlock]} {
+            return $load
+        }
+    }
+    return ""
+}
+
 set gates {}
+set bank_gates {}
 set points {}
 foreach iterm $port_sinks {
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [bank_clock_pin $inst] ne ""} {
+        lappend bank_gates $inst
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         lappend gates $inst
         foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[$load isInputSignal]} {
@@ -143,16 +155,44 @@ foreach gate $gates {
 }
 puts "cts: [expr {[llength $gates] + $gate_copies}] leaf gates from [llength $gates] gates"
 
-# The banks' clock pins go onto the tap with the registers, so each one gets
-# a leaf of the register tree. A macro tree of their own would clock the
-# banks well ahead of their registers.
+# BANK GATES
+# A bank gate drives a single 25 fF macro clock pin. It keeps its size and
+# stands just outside the bank's pin face next to that pin, rather than at a
+# leaf cluster, so its output wire stays a few microns long.
+foreach gate $bank_gates {
+    set pin_box [[bank_clock_pin $gate] getBBox]
+    set bank_box [[[bank_clock_pin $gate] getInst] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set master [$gate getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set faces [list \
+        [expr {$pin_x - [$bank_box xMin]}] [list [expr {[$bank_box xMin] - $width}] [expr {$pin_y - $height / 2}]] \
+        [expr {[$bank_box xMax] - $pin_x}] [list [$bank_box xMax] [expr {$pin_y - $height / 2}]] \
+        [expr {$pin_y - [$bank_box yMin]}] [list [expr {$pin_x - $width / 2}] [expr {[$bank_box yMin] - $height}]] \
+        [expr {[$bank_box yMax] - $pin_y}] [list [expr {$pin_x - $width / 2}] [$bank_box yMax]]]
+    set location [lindex [lsort -integer -stride 2 -index 0 $faces] 1]
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
+}
+if {[llength $bank_gates] > 0} {
+    puts "cts: [llength $bank_gates] bank gates placed at their banks' clock pins"
+}
+
+# The banks' clock pins, or their gates, go onto the tap with the registers,
+# so each one gets a leaf of the register tree. A macro tree of their own
+# would clock the banks well ahead of their registers.
 foreach iterm $port_sinks {
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $bank_gates} {
         continue
     }
     $iterm disconnect
     $iterm connect $tap_net
+}
+foreach gate $bank_gates {
+    set_dont_touch [get_cells [$gate getName]]
 }
 repair_design
 detailed_placement -max_displacement $max_displacement

@@ -60,6 +60,7 @@ painter.drawRect(rectangle(*die))
 painter.setPen(pya.Qt.NoPen)
 painter.setBrush(pya.QBrush(pya.QColor("#b8b8b8")))
 macros = []
+bank_gates = []
 for entry in section("COMPONENTS").split(";")[1:]:
     match = re.search(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", entry, re.S)
     if not match:
@@ -73,6 +74,8 @@ for entry in section("COMPONENTS").split(";")[1:]:
         width, height = height, width
     if master.startswith("fake"):
         macros.append((name, master, x, y, width, height, orient))
+    elif re.search(r"g_(image|correction)_bank.*\.u_(clock|read|write)_gate$", name.replace("\\", "")):
+        bank_gates.append((x + width / 2, y + height / 2))
     else:
         painter.drawRect(rectangle(x, y, x + width, y + height))
 
@@ -119,6 +122,14 @@ for net in ("clk", "clock_trunk", "clock_tap"):
         y1 = y0 if y1 == "*" else int(y1) / units
         painter.drawLine(pya.QLineF(to_image(x0, y0), to_image(x1, y1)))
 
+# BANK CLOCK GATES
+# Drawn larger than the cells, so that each shows at its bank's pin face.
+painter.setPen(pen("#000000", 1))
+painter.setBrush(pya.QBrush(pya.QColor("#e0115f")))
+for x, y in bank_gates:
+    point = to_image(x, y)
+    painter.drawEllipse(point, 5, 5)
+
 # PINS
 for entry in section("PINS").split(";")[1:]:
     match = re.search(r"- (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", entry, re.S)
@@ -157,6 +168,11 @@ painter.setPen(pen("#000000", 2))
 scale_y = MARGIN - 15
 painter.drawLine(pya.QLineF(MARGIN, scale_y, MARGIN + 20 * SCALE, scale_y))
 painter.drawText(pya.QPointF(MARGIN + 20 * SCALE + 6, scale_y + 4), "20 um")
+if bank_gates:
+    painter.setPen(pen("#000000", 1))
+    painter.setBrush(pya.QBrush(pya.QColor("#e0115f")))
+    painter.drawEllipse(pya.QPointF(MARGIN + 20 * SCALE + 70, scale_y), 5, 5)
+    painter.drawText(pya.QPointF(MARGIN + 20 * SCALE + 80, scale_y + 4), f"bank clock gate ({len(bank_gates)})")
 painter.end()
 
 # A palette without dithering keeps the file small and the cells solid.

@@ -15,6 +15,7 @@ set outline_def ""                      ;# a released layout whose die, core and
 set fixed_outline {}                    ;# die width and height, core x0 y0 x1 y1, in um, if not sized
 set bank_arrangement bands              ;# bands: groups in north and south bands, image banks on the edges
 set pin_order_view ""                   ;# a released abstract whose pin order along each edge is kept
+set held_floorplan_def ""               ;# a released layout whose bank places and M7 straps are kept
 set open_pin_gaps 0                     ;# leave narrow gaps in front of a bank's pin face unblocked
 set cut_blocked_rows 0                  ;# drop row pieces, with their taps, that lie under a blockage
 set core_utilization 0.48
@@ -110,8 +111,11 @@ foreach vt {R L SL} {
 # CONSTRAINTS BY MODE
 set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
 
-# SPEED GRADE
-# A grade's settings file follows and replaces only the values it changes.
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $::env(FLOW_SETTINGS)
+# LEVEL SETTINGS
+# A level's settings files follow in order, and each replaces only the
+# values it changes.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
 }

@@ -443,6 +443,75 @@ if {$pin_order_view ne ""} {
     }
 }
 
+# HELD FLOORPLAN
+# A level that takes an earlier release's slot keeps that release's bank
+# places and orientations and its M7 straps, which [frozen] does not hold.
+proc held_shapes {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    set banks {}
+    foreach {line name master x y orient} [regexp -all -inline -line \
+        {^\s*- (\S+) (fakeram\S*|fakeregfile\S*) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $text] {
+        dict set banks [string map {\\ {}} $name] [list $master $x $y $orient]
+    }
+    set straps {}
+    set start [string first "\nSPECIALNETS" $text]
+    set end [string first "END SPECIALNETS" $text]
+    if {$start < 0 || $end < 0} {
+        error "no special nets in $path"
+    }
+    set net ""
+    foreach line [split [string range $text $start $end] "\n"] {
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set net $name
+        }
+        if {[regexp {M7 (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)} $line -> width x0 y0 x1 y1]} {
+            lappend straps [list $net $width $x0 $y0 $x1 $y1]
+        }
+    }
+    return [list $banks [lsort $straps]]
+}
+
+if {$held_floorplan_def ne ""} {
+    if {![file exists $held_floorplan_def]} {
+        fail "no held floorplan $held_floorplan_def"
+    } else {
+        lassign [held_shapes $held_floorplan_def] held_banks held_straps
+        lassign [held_shapes [file join $check_dir place.def]] banks straps
+        set moved 0
+        dict for {name place} $held_banks {
+            if {![dict exists $banks $name]} {
+                fail "bank $name of $held_floorplan_def is missing"
+                incr moved
+            } elseif {[dict get $banks $name] ne $place} {
+                fail "bank $name at [lrange [dict get $banks $name] 1 end], held at [lrange $place 1 end] by $held_floorplan_def"
+                incr moved
+            }
+        }
+        if {[dict size $banks] != [dict size $held_banks]} {
+            fail "[dict size $banks] banks, $held_floorplan_def has [dict size $held_banks]"
+            incr moved
+        }
+        if {!$moved} {
+            pass "[dict size $banks] banks at the places and orientations of $held_floorplan_def"
+        }
+        if {[llength $held_straps] == 0} {
+            fail "no M7 strap in $held_floorplan_def"
+        } elseif {$straps ne $held_straps} {
+            set differ 0
+            foreach strap $straps {
+                if {$strap ni $held_straps} {
+                    incr differ
+                }
+            }
+            fail "$differ of [llength $straps] M7 straps differ from the [llength $held_straps] of $held_floorplan_def"
+        } else {
+            pass "[llength $straps] M7 straps as in $held_floorplan_def"
+        }
+    }
+}
+
 # SUPPLY PINS
 set supply_layers {}
 foreach net [$block getNets] {
