@@ -99,6 +99,31 @@ FINAL_SOURCE_STAGE := hold
 VIEW_EXTRA_SOURCES := eco/clips/rtl.patch compact/rtl.patch
 endif
 
+# LOW-POWER COMPACT SLICE
+# With COMPACT_LP=1 the same targets work on release 3.1: release 3.0's
+# sources with the bank clock gates added, release 3.0's layout settings
+# followed by its own, and its own build folders.
+COMPACT_LP ?=
+ifneq ($(COMPACT_LP),)
+COMPACT_LP_BUILD := $(BUILD)/compact_lp
+RTL := $(addprefix $(COMPACT_LP_BUILD)/src/,$(DESIGN_RTL))
+BENCH := $(addprefix $(BUILD)/eco/clipsat/src/,$(DESIGN_BENCH))
+CONFIG := signoff/projector_compact_lp.toml
+SYNTH_DIR := $(COMPACT_LP_BUILD)/synth
+NETLIST := $(SYNTH_DIR)/projector.v
+SYNTH_LOG := $(COMPACT_LP_BUILD)/synth.log
+EQUIV_DIR := $(COMPACT_LP_BUILD)/equiv
+SIM_DIR := $(COMPACT_LP_BUILD)/sim
+override PNR_DIR := $(COMPACT_LP_BUILD)/pnr
+override VIEWS_DIR := $(COMPACT_LP_BUILD)/views
+FLOW_SETTINGS := compact/flow/settings.tcl compact_lp/flow/settings.tcl
+PIN_ORDER_VIEW := views/projector.lef
+export FLOW_SETTINGS
+ROUTE_SOURCE_STAGE := cts_hold
+FINAL_SOURCE_STAGE := hold
+VIEW_EXTRA_SOURCES := eco/clips/rtl.patch compact/rtl.patch compact_lp/rtl.patch
+endif
+
 ECO ?=
 ifneq ($(ECO),)
 ECO_DIR := $(BUILD)/eco/$(ECO)
@@ -128,6 +153,9 @@ include scripts/saturation.mk
 include scripts/masks.mk
 include scripts/compact.mk
 include scripts/compact_saturation.mk
+include scripts/compact_lp.mk
+include scripts/congestion.mk
+include scripts/compact_lp_activity.mk
 
 PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
@@ -137,10 +165,15 @@ FINAL_GDS := $(PNR_DIR)/projector.gds
 # LINT
 # The kit's clock gate has no Verilog view, so lint and simulation get a
 # model of its function written into the build folder.
-$(BUILD)/cells/icg.v:
+$(BUILD)/cells/icg.v: Makefile
 	mkdir -p $(@D)
 	printf '%s\n' \
 	    'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
+	    '  reg enable_latch;' \
+	    '  always @(*) if (!CLK) enable_latch = ENA | SE;' \
+	    '  assign GCLK = CLK & enable_latch;' \
+	    'endmodule' \
+	    'module ICGx5_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
 	    '  reg enable_latch;' \
 	    '  always @(*) if (!CLK) enable_latch = ENA | SE;' \
 	    '  assign GCLK = CLK & enable_latch;' \
