@@ -218,24 +218,63 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(CONFIG) --early $(NETLIST) --out $(BUILD)/signoff_early
 
+# LAYOUTS SIDE BY SIDE
+# The six layouts are built in two streams at PNR_THREADS each before any
+# whole sign-off runs. Each stream keeps the levels that start from another
+# level's final database after it: releases 1.0, 1.1 and 3.0 in one, 2.0, 2.1
+# and 3.1 in the other. The technology LEF both streams read is made first.
+SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
+timed = start=$$(date +%s); $(2); code=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$code" >> $(SIGNOFF_TIMES); test $$code -eq 0
+
+.PHONY: signoff-layouts layouts-first layouts-second
+
+signoff-layouts:
+	$(MAKE) tech
+	$(MAKE) -j2 layouts-first layouts-second
+
+layouts-first:
+	$(call timed,layout 1.0,$(MAKE) final views)
+	$(call timed,layout 1.1,$(MAKE) clips-views)
+	$(call timed,layout 3.0,$(MAKE) compact-views)
+
+layouts-second:
+	$(call timed,layout 2.0,$(MAKE) grade-views)
+	$(call timed,layout 2.1,$(MAKE) clipsat-views)
+	$(call timed,layout 3.1,$(MAKE) compact-lp-views)
+
+# WHOLE SIGN-OFFS ONE AT A TIME
 # The feed points are checked against the floorplan first. The whole run
 # comes before the own checks, so that the routed clock check reads its
 # extracted parasitics. Release 1.0 is signed off first, then the clips ECO,
 # which starts from its final database, then the 1.2 GHz grade, which keeps
 # its outline and pins, then release 2.1, the metal-only edit of the
-# grade's final database, and then the compact slice, a layout of its own in
-# the accelerator's 150 x 120 um slot. Every part runs even when an earlier
-# one fails.
-signoff: $(FINAL_GDS) views
+# grade's final database, then the compact slice, a layout of its own in
+# the accelerator's 150 x 120 um slot, and last the low-power slice in the
+# same slot. Every part runs even when an earlier one fails, and the time of
+# each part is written to $(SIGNOFF_TIMES).
+signoff:
+	mkdir -p $(BUILD)
+	rm -f $(SIGNOFF_TIMES)
+	status=0; \
+	$(call timed,layouts,$(MAKE) signoff-layouts) || status=1; \
+	$(call timed,sign-off 1.0,$(MAKE) signoff-1.0) || status=1; \
+	$(call timed,sign-off 1.1,$(MAKE) clips-signoff) || status=1; \
+	$(call timed,sign-off 2.0,$(MAKE) grade-signoff) || status=1; \
+	$(call timed,sign-off 2.1,$(MAKE) clipsat-signoff) || status=1; \
+	$(call timed,sign-off 3.0,$(MAKE) compact-signoff) || status=1; \
+	$(call timed,sign-off 3.1,$(MAKE) compact-lp-signoff) || status=1; \
+	cat $(SIGNOFF_TIMES); \
+	exit $$status
+
+.PHONY: signoff-1.0
+
+signoff-1.0: $(FINAL_GDS) views
 	status=0; \
 	$(MAKE) check-power-sources check-power-sources-bad || status=1; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) checks checks-bad check-floorplan check-floorplan-bad check-gds-layers check-gds-layers-bad \
 	    check-views-timing check-views-timing-bad check-views-lef check-views-lef-bad || status=1; \
-	$(MAKE) clips-signoff || status=1; \
-	$(MAKE) grade-signoff || status=1; \
-	$(MAKE) clipsat-signoff || status=1; \
-	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 ci:

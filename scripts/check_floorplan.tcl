@@ -473,6 +473,12 @@ proc held_shapes {path} {
     return [list $banks [lsort $straps]]
 }
 
+if {[info exists ::env(HELD_FLOORPLAN_DEF)]} {
+    set held_floorplan_def $::env(HELD_FLOORPLAN_DEF)
+    if {$held_floorplan_def eq ""} {
+        puts "note bank places and M7 straps not held, since HELD_FLOORPLAN_DEF is empty"
+    }
+}
 if {$held_floorplan_def ne ""} {
     if {![file exists $held_floorplan_def]} {
         fail "no held floorplan $held_floorplan_def"
