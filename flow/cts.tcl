@@ -42,15 +42,6 @@ proc add_clock_buffer {name net_name master location input_net} {
 # clock pins. A gate counts by the registers behind it.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set port_sinks [$clock_net getITerms]
-proc bank_clock_pin {gate} {
-    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] isBlock]} {
-            return $load
-        }
-    }
-    return ""
-}
-
 set gates {}
 set bank_gates {}
 set points {}
@@ -156,10 +147,13 @@ foreach gate $gates {
 puts "cts: [expr {[llength $gates] + $gate_copies}] leaf gates from [llength $gates] gates"
 
 # BANK GATES
-# A bank gate drives a single 25 fF macro clock pin. It keeps its size and
+# A bank gate drives a single 25 fF macro clock pin. It keeps its cell and
 # stands just outside the bank's pin face next to that pin, rather than at a
 # leaf cluster, so its output wire stays a few microns long.
 foreach gate $bank_gates {
+    if {[[$gate getMaster] getName] ne $bank_gate_cell} {
+        error "cts: bank gate [$gate getName] is [[$gate getMaster] getName], not $bank_gate_cell"
+    }
     set pin_box [[bank_clock_pin $gate] getBBox]
     set bank_box [[[bank_clock_pin $gate] getInst] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -180,13 +174,16 @@ if {[llength $bank_gates] > 0} {
     puts "cts: [llength $bank_gates] bank gates placed at their banks' clock pins"
 }
 
-# The banks' clock pins, or their gates, go onto the tap with the registers,
-# so each one gets a leaf of the register tree. A macro tree of their own
-# would clock the banks well ahead of their registers.
+# The banks' clock pins, or their gates, go onto the tap with the
+# registers. A macro tree of their own would clock the banks well ahead of
+# their registers. The builder taps a bank gate earlier by the gate's delay.
 foreach iterm $port_sinks {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $bank_gates} {
         continue
+    }
+    if {$inst in $bank_gates} {
+        unset_dont_touch [get_cells [$inst getName]]
     }
     $iterm disconnect
     $iterm connect $tap_net

@@ -258,5 +258,13 @@ source [file join $flow_dir power_grid.tcl]
 swap_scan_flops
 global_connect
 
+# BANK CLOCK GATES
+# Each gate that drives a bank clock pin keeps its cell and its output net
+# from here on, so no repair resizes it or buffers the pin's net.
+foreach gate [bank_clock_gates] {
+    set_dont_touch [get_cells [$gate getName]]
+    set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
+}
+
 save_stage floorplan 1
 report_design_area

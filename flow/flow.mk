@@ -16,7 +16,7 @@ TECH_LEF := $(TECH_DIR)/asap7_tech_7m.lef
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/outline.tcl $(FLOW_SETTINGS)
 RUN_STAGE = $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/$(1).log flow/$(1).tcl
 
-.PHONY: tech floorplan place cts route eco final views picture
+.PHONY: tech floorplan place cts route eco rounds final views picture
 .PHONY: check-floorplan check-floorplan-bad check-floorplan-outline-bad check-gds-layers check-gds-layers-bad
 .PHONY: spare-picture
 
@@ -32,6 +32,7 @@ place: $(PNR_DIR)/place.odb
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
+rounds: $(PNR_DIR)/rounds.odb
 final: $(PNR_DIR)/projector.gds
 
 $(PNR_DIR)/floorplan.odb: $(NETLIST) $(FLOW_SDC) $(SDC) $(OUTLINE_DEF) $(PIN_ORDER_VIEW) $(TECH_LEF) $(FLOW_COMMON) \
@@ -60,6 +61,82 @@ $(PNR_DIR)/cts_hold.odb: $(PNR_DIR)/cts.odb $(FLOW_COMMON) flow/hold.tcl
 $(PNR_DIR)/hold.odb: $(PNR_DIR)/eco.odb $(FLOW_COMMON) flow/hold.tcl flow/eco.tcl
 	HOLD_FROM=eco HOLD_TO=hold $(PNR) $(PNR_FLAGS) -log $(PNR_DIR)/hold.log flow/hold.tcl
 
+# SETUP AND HOLD IN ROUNDS
+# The hold sessions can't see setup at the slow corner. A level that takes
+# its final database from the rounds follows the hold stage with rounds of
+# setup repair with the slow corner alone and hold repair with the fast
+# corner alone, one session each. A session whose check is met changes
+# nothing, and the hold session is left out when both checks are already met.
+# The rounds end when setup and hold are met on one database, and fail after
+# timing_rounds rounds without it. A hold repair in the last round leaves
+# setup untimed, which also fails. A hold repair that ends short of its margin
+# makes the next one aim higher (flow/rounds.tcl).
+$(PNR_DIR)/rounds.odb: $(PNR_DIR)/hold.odb $(FLOW_COMMON) flow/rounds.tcl flow/eco.tcl
+	@rounds=$$(echo 'source flow/settings.tcl; puts $$timing_rounds' | tclsh) || exit 1; \
+	if ! [ "$$rounds" -ge 1 ] 2> /dev/null; then \
+	    echo "rounds: timing_rounds is '$$rounds', not 1 or more"; \
+	    exit 1; \
+	fi; \
+	rm -f $@ $(PNR_DIR)/rounds_* $(PNR_DIR)/clock_rounds_* $(PNR_DIR)/rounds.txt; \
+	report() { echo "$$*" | tee -a $(PNR_DIR)/rounds.txt; }; \
+	state() { \
+	    case "$$2" in \
+	        *\ untimed) echo "$$1 $${2% *} ps (not timed since the last $$3 repair)" ;; \
+	        *) echo "$$1 $${2% *} ps ($${2#* })" ;; \
+	    esac; \
+	}; \
+	run_session() { \
+	    session=rounds_$${round}_$$1; \
+	    log=$(PNR_DIR)/$$session.log; \
+	    echo "rounds: round $$round, $$1 from $$stage"; \
+	    ROUNDS_CHECK=$$1 ROUNDS_FROM=$$stage ROUNDS_TO=$$session ROUNDS_HOLD_AIM=$$aim \
+	        $(PNR) $(PNR_FLAGS) -log $$log flow/rounds.tcl || exit 1; \
+	    before=$$(sed -n 's/^eco: before,.* '$$1' \([-0-9.]*\) ps.*/\1/p' $$log); \
+	    if grep -q '^eco: nothing to repair' $$log; then \
+	        result="$$before met"; \
+	        text="$$1 $$before ps"; \
+	        rm -f $(PNR_DIR)/$$session.odb $(PNR_DIR)/$$session.def; \
+	    else \
+	        result=$$(sed -n 's/^rounds: '$$1' \([-0-9.]*\) ps after the repair, .*, \(met\|short\)$$/\1 \2/p' $$log); \
+	        text="$$1 $$before ps repaired to $${result% *} ps"; \
+	        [ $$1 = setup ] || [ -z "$$aim" ] || text="$$text (aiming at $$aim ps)"; \
+	        stage=$$session; \
+	        repaired="$$repaired $$1"; \
+	    fi; \
+	    case "$$before $$result" in \
+	        [-0-9]*\ [-0-9]*\ met|[-0-9]*\ [-0-9]*\ short) ;; \
+	        *) echo "rounds: no $$1 figures in $$log"; exit 1 ;; \
+	    esac; \
+	    next=$$(sed -n 's/^rounds: the next hold repair aims at \([0-9.]*\) ps$$/\1/p' $$log); \
+	    [ -z "$$next" ] || aim=$$next; \
+	}; \
+	stage=hold; \
+	aim=; \
+	setup=untimed; \
+	hold=untimed; \
+	for round in $$(seq $$rounds); do \
+	    repaired=; \
+	    run_session setup; \
+	    setup=$$result; \
+	    setup_text=$$text; \
+	    [ -z "$$repaired" ] || hold="$${hold% *} untimed"; \
+	    hold_text="hold $${hold% *} ps unchanged"; \
+	    if [ "$${setup#* }" != met ] || [ "$${hold#* }" != met ]; then \
+	        run_session hold; \
+	        hold=$$result; \
+	        hold_text=$$text; \
+	        case "$$repaired" in *hold*) setup="$${setup% *} untimed" ;; esac; \
+	    fi; \
+	    report "rounds: round $$round, $$setup_text at the slow corner, $$hold_text at the fast corner"; \
+	    if [ "$${setup#* }" = met ] && [ "$${hold#* }" = met ]; then \
+	        cp $(PNR_DIR)/$$stage.odb $@; \
+	        report "rounds: setup and hold met in round $$round of $$rounds, on $$stage"; \
+	        exit 0; \
+	    fi; \
+	done; \
+	report "rounds: failed, round $$rounds of $$rounds ended with $$(state setup "$$setup" hold), $$(state hold "$$hold" setup)"; \
+	exit 1
+
 $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINAL_SOURCE_STAGE).odb $(FLOW_COMMON) flow/final.tcl
 	$(call RUN_STAGE,final)
 
@@ -70,6 +147,7 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/$(FINAL_SOURCE_STAGE).odb $(FLOW_COMMON) flow/f
 # clone has no such history and names no commit.
 VIEW_SOURCES := $(RTL) $(SDC) $(FLOW_SDC) $(SYNTH_SCRIPT) scripts/reduce_stack.tcl $(FLOW_COMMON) \
 	$(addprefix flow/,banks.tcl outline.tcl floorplan.tcl pins.tcl power_grid.tcl scan.tcl place.tcl spares.tcl cts.tcl route.tcl eco.tcl hold.tcl final.tcl views.tcl) \
+	$(if $(filter rounds,$(FINAL_SOURCE_STAGE)),flow/rounds.tcl) \
 	$(VIEW_EXTRA_SOURCES)
 VIEW_TEXT := $(addprefix $(VIEWS_DIR)/,projector.lef projector_ss.lib projector_tt.lib projector_ff.lib \
 	projector_func.sdc projector_shift.sdc)

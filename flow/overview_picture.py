@@ -74,7 +74,7 @@ for entry in section("COMPONENTS").split(";")[1:]:
         width, height = height, width
     if master.startswith("fake"):
         macros.append((name, master, x, y, width, height, orient))
-    elif re.search(r"g_(image|correction)_bank.*\.u_(clock|read|write)_gate$", name.replace("\\", "")):
+    elif re.search(r"g_(image|correction)_bank.*\.u_(clock|read|write)_gate(\.u_icg)?$", name.replace("\\", "")):
         bank_gates.append((x + width / 2, y + height / 2))
     else:
         painter.drawRect(rectangle(x, y, x + width, y + height))

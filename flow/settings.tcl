@@ -84,6 +84,7 @@ set trunk_width {M6:M7 0.16}
 set cts_max_skew 30
 set gate_leaf_cell ICGx3_ASAP7_75t_L
 set gate_leaf_size 16
+set bank_gate_cell ICGx5_ASAP7_75t_L    ;# the cell of a gate that drives a bank clock pin
 set clock_ndr clock_double
 set clock_wire_layer M5
 set cts_cluster_size 20
@@ -98,6 +99,7 @@ set final_source_stage route            ;# the stage that the final database is 
 set eco_setup_margin 5                  ;# ps at SS, with extracted parasitics
 set eco_hold_margin 5                   ;# ps at FF
 set eco_extract_for_timing 0            ;# time the ECO with the extracted wires (else without them)
+set timing_rounds 0                     ;# rounds of setup then hold repair after the hold stage, at most
 
 # ROUTING
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.30 M5 0.25 M6 0.20 M7 0.20}

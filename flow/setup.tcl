@@ -65,6 +65,27 @@ proc save_stage {stage {with_def 0}} {
     }
 }
 
+# BANK CLOCK GATES
+# A clock gate whose output drives a bank's clock pin, and that pin.
+proc bank_clock_pin {gate} {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] isBlock]} {
+            return $load
+        }
+    }
+    return ""
+}
+
+proc bank_clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [bank_clock_pin $inst] ne ""} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
 # CLOCK FIGURES
 # Insertion is the latest late arrival at a clock pin of the core clock, with
 # the port driver, the gates and the derates. The latency spread is that
