@@ -106,7 +106,7 @@ endif
 COMPACT_LP ?=
 ifneq ($(COMPACT_LP),)
 COMPACT_LP_BUILD := $(BUILD)/compact_lp
-RTL := $(addprefix $(COMPACT_LP_BUILD)/src/,$(DESIGN_RTL))
+RTL := $(addprefix $(COMPACT_LP_BUILD)/src/,rtl/bank_clock_gate.v $(DESIGN_RTL))
 BENCH := $(addprefix $(BUILD)/eco/clipsat/src/,$(DESIGN_BENCH))
 CONFIG := signoff/projector_compact_lp.toml
 SYNTH_DIR := $(COMPACT_LP_BUILD)/synth
@@ -120,7 +120,7 @@ FLOW_SETTINGS := compact/flow/settings.tcl compact_lp/flow/settings.tcl
 PIN_ORDER_VIEW := views/projector.lef
 export FLOW_SETTINGS
 ROUTE_SOURCE_STAGE := cts_hold
-FINAL_SOURCE_STAGE := hold
+FINAL_SOURCE_STAGE := rounds
 VIEW_EXTRA_SOURCES := eco/clips/rtl.patch compact/rtl.patch compact_lp/rtl.patch
 endif
 

@@ -5,6 +5,7 @@ COMPACT_LP_VIEWS := $(COMPACT_LP_DIR)/views
 COMPACT_LP_DESIGN := $(COMPACT_LP_DIR)/design.json
 COMPACT_LP_CONFIG := signoff/projector_compact_lp.toml
 COMPACT_LP_RTL_PATCH := compact_lp/rtl.patch
+COMPACT_LP_RTL_FILES := rtl/bank_clock_gate.v $(DESIGN_RTL)
 COMPACT_LP_MAKE = $(MAKE) COMPACT_LP=1
 
 .PHONY: compact-lp-sources compact-lp-design compact-lp-synth compact-lp-place compact-lp-final compact-lp-views
@@ -27,7 +28,7 @@ $(COMPACT_LP_SRC)/rtl.done: $(COMPACT_LP_DIR)/rtl.sha
 	patch -d $(COMPACT_LP_SRC) -p1 --quiet --no-backup-if-mismatch < $(COMPACT_LP_RTL_PATCH)
 	touch $@
 
-$(addprefix $(COMPACT_LP_SRC)/,$(DESIGN_RTL)): $(COMPACT_LP_SRC)/rtl.done ;
+$(addprefix $(COMPACT_LP_SRC)/,$(COMPACT_LP_RTL_FILES)): $(COMPACT_LP_SRC)/rtl.done ;
 
 compact-lp-sources: $(COMPACT_LP_SRC)/rtl.done $(CLIPSAT_SRC)/bench.done
 
@@ -41,7 +42,8 @@ compact-lp-fault: compact-lp-sources
 compact-lp-design: $(COMPACT_LP_DESIGN)
 
 $(COMPACT_LP_DESIGN): design.json scripts/eco_design.py $(COMPACT_LP_SRC)/rtl.done $(CLIPSAT_SRC)/bench.done
-	$(PYTHON) scripts/eco_design.py design.json $(CLIPSAT_SRC) $@ --rtl-dir $(COMPACT_LP_SRC) --run +test=clips
+	$(PYTHON) scripts/eco_design.py design.json $(CLIPSAT_SRC) $@ --rtl-dir $(COMPACT_LP_SRC) --run +test=clips \
+	    --add-file rtl/bank_clock_gate.v
 
 # LAYOUT
 compact-lp-synth: $(COMPACT_LP_SRC)/rtl.done
@@ -95,7 +97,7 @@ COMPACT_LP_SATURATION_NETLIST ?= $(COMPACT_LP_VIEWS)/projector.v
 compact-lp-saturation: $(COMPACT_LP_SRC)/rtl.done $(BUILD)/cells/icg.v
 	rm -rf $(COMPACT_LP_SATURATION_DIR)/rtl
 	mkdir -p $(COMPACT_LP_SATURATION_DIR)/rtl
-	$(SATURATION_RTL_SIM) $(addprefix $(COMPACT_LP_SRC)/,$(DESIGN_RTL)) $(COMPACT_SATURATION_BENCH) \
+	$(SATURATION_RTL_SIM) $(addprefix $(COMPACT_LP_SRC)/,$(COMPACT_LP_RTL_FILES)) $(COMPACT_SATURATION_BENCH) \
 	    > $(COMPACT_LP_SATURATION_DIR)/rtl/sim.log 2>&1 || { grep -E '^(SATURATION|BENCH)' $(COMPACT_LP_SATURATION_DIR)/rtl/sim.log; \
 	    tail -5 $(COMPACT_LP_SATURATION_DIR)/rtl/sim.log; exit 1; }
 	grep -E '^(SATURATION|BENCH)' $(COMPACT_LP_SATURATION_DIR)/rtl/sim.log

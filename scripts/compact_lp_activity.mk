@@ -30,7 +30,7 @@ endef
 compact-lp-activity: $(COMPACT_LP_SRC)/rtl.done $(CLIPSAT_SRC)/bench.done $(BUILD)/cells/icg.v
 	rm -rf $(COMPACT_LP_ACTIVITY_DIR)/rtl
 	mkdir -p $(COMPACT_LP_ACTIVITY_DIR)/rtl
-	$(COMPACT_LP_ACTIVITY_RTL_SIM) $(addprefix $(COMPACT_LP_SRC)/,$(DESIGN_RTL)) $(COMPACT_LP_ACTIVITY_BENCH) +test=workload \
+	$(COMPACT_LP_ACTIVITY_RTL_SIM) $(addprefix $(COMPACT_LP_SRC)/,$(COMPACT_LP_RTL_FILES)) $(COMPACT_LP_ACTIVITY_BENCH) +test=workload \
 	    > $(COMPACT_LP_ACTIVITY_DIR)/rtl/sim.log 2>&1 || { grep -E '^(ACTIVITY|BENCH)' $(COMPACT_LP_ACTIVITY_DIR)/rtl/sim.log; \
 	    tail -5 $(COMPACT_LP_ACTIVITY_DIR)/rtl/sim.log; exit 1; }
 	grep -E '^(FIGURE|ACTIVITY|BENCH)' $(COMPACT_LP_ACTIVITY_DIR)/rtl/sim.log
@@ -59,6 +59,6 @@ compact-lp-activity-tied-bad: $(COMPACT_LP_SRC)/rtl.done $(CLIPSAT_SRC)/bench.do
 	mkdir -p $(COMPACT_LP_ACTIVITY_DIR)/tied/src
 	cp -r $(COMPACT_LP_SRC)/rtl $(COMPACT_LP_ACTIVITY_DIR)/tied/src/
 	patch -d $(COMPACT_LP_ACTIVITY_DIR)/tied/src -p1 --quiet --no-backup-if-mismatch < $(COMPACT_LP_ACTIVITY_FAULT)
-	! $(COMPACT_LP_ACTIVITY_RTL_SIM) $(addprefix $(COMPACT_LP_ACTIVITY_DIR)/tied/src/,$(DESIGN_RTL)) $(COMPACT_LP_ACTIVITY_BENCH) \
+	! $(COMPACT_LP_ACTIVITY_RTL_SIM) $(addprefix $(COMPACT_LP_ACTIVITY_DIR)/tied/src/,$(COMPACT_LP_RTL_FILES)) $(COMPACT_LP_ACTIVITY_BENCH) \
 	    +test=workload > $(COMPACT_LP_ACTIVITY_DIR)/tied/sim.log 2>&1
 	$(call activity_expect_fail,$(COMPACT_LP_ACTIVITY_DIR)/tied/sim.log,8,correction[0-7] rclk)

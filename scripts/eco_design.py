@@ -20,6 +20,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--run", action="append", default=[], help="bench run to add, as its plusargs")
     parser.add_argument("--rtl-dir", help="folder holding the copy of rtl/, if not the source folder")
+    parser.add_argument("--add-file", action="append", default=[], metavar="PATH",
+                        help="an RTL file that the patches add, read before the release's files")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="a clock's period in ns, if it differs from the release's")
     parser.add_argument("--sdc", action="append", help="the flow's constraints, if not the release's")
@@ -28,7 +30,7 @@ def main():
     with open(args.design) as handle:
         design = json.load(handle)
 
-    design["files"] = [patched(path, args.rtl_dir or args.source_dir) for path in design["files"]]
+    design["files"] = [patched(path, args.rtl_dir or args.source_dir) for path in args.add_file + design["files"]]
     if args.sdc:
         design["flow"]["sdc"] = args.sdc
     for setting in args.clock:

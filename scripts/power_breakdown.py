@@ -21,7 +21,7 @@ CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
 PHYSICAL_CELLS = re.compile(r"(FILLER|DECAP|TAPCELL)")
 
 # Instance names from the RTL and the flow
-BANK_GATE = re.compile(r"g_(image|correction)_bank\[\d+\]\.u_(image|correction)_bank\.u_(clock|read|write)_gate$")
+BANK_GATE = re.compile(r"g_(image|correction)_bank\[\d+\]\.u_(image|correction)_bank\.u_(clock|read|write)_gate(\.u_icg)?$")
 HOLD_BUFFER = re.compile(r"hold\d+$")
 REPAIR_BUFFER = re.compile(r"(rebuffer|split|load_slew|max_length|max_cap|wire|fanout|clone|gate_clone)\d+$")
 PORT_BUFFER = re.compile(r"(input\d+|output\d+|scan_out_driver_.*)$")
