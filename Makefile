@@ -220,9 +220,11 @@ early-synth: $(NETLIST)
 
 # LAYOUTS SIDE BY SIDE
 # The six layouts are built in two streams at PNR_THREADS each before any
-# whole sign-off runs. Each stream keeps the levels that start from another
-# level's final database after it: releases 1.0, 1.1 and 3.0 in one, 2.0, 2.1
-# and 3.1 in the other. The technology LEF both streams read is made first.
+# whole sign-off runs. Levels that start from another level's final database
+# or DEF follow it in the same stream: releases 1.1 and 2.0 start from
+# release 1.0 and 2.1 from 2.0 in one stream, and 3.0, whose pins follow
+# release 1.0's committed abstract, and 3.1 in the other. The technology LEF
+# both streams read is made first.
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 timed = start=$$(date +%s); $(2); code=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$code" >> $(SIGNOFF_TIMES); test $$code -eq 0
@@ -236,11 +238,11 @@ signoff-layouts:
 layouts-first:
 	$(call timed,layout 1.0,$(MAKE) final views)
 	$(call timed,layout 1.1,$(MAKE) clips-views)
-	$(call timed,layout 3.0,$(MAKE) compact-views)
-
-layouts-second:
 	$(call timed,layout 2.0,$(MAKE) grade-views)
 	$(call timed,layout 2.1,$(MAKE) clipsat-views)
+
+layouts-second:
+	$(call timed,layout 3.0,$(MAKE) compact-views)
 	$(call timed,layout 3.1,$(MAKE) compact-lp-views)
 
 # WHOLE SIGN-OFFS ONE AT A TIME

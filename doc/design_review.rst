@@ -856,3 +856,135 @@ and records.
        skew, the records exist, and the keep-outs read 2.16 um on both
        sides of a bank in x.
      - the clock-tree check; runs/floorplan_compact.rst
+
+Release 3.1 review
+------------------
+
+The change request for the low-power compact slice was reviewed before it
+was issued (L1 and L2, with lesser points M1 to M6 below). The plan in the
+specification (Release 3.1: the low-power compact slice) and the first placed
+and routed trial made from it were then reviewed once more, with the plan,
+the RTL patch, the clock-tree stage, the kit's clock gate and bank views, the
+trial databases, the activity bench and the sign-off configuration, by a
+reviewer with no part in them (F1 to F5). F1 changed the bank activity bench,
+F2 and F3 the clock-tree and floorplan stages, F4 the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A bank clock pin is 25 fF. The register gates' cell drives it with
+       about 187 ps of slew at TT, and the leaf stage would swap it to
+       ``ICGx3`` (66 ps) and place it at the middle of the macro, over
+       sign-off's 60 ps, and late at 932 bank inputs.
+     - serious
+     - The bank gates are ``ICGx5``, left out of the leaf stage's swap and
+       clustering and placed at the bank's clock pin, and the tree builder
+       taps each one earlier by the gate's delay.
+     - record Low-power slice gate trials: bank pin slew 34 to 38
+       ps at TT; sign-off ``clocks``; the clock-tree check
+   * - L2
+     - A shared script change restamps every earlier level's views, and the
+       five earlier ``[[rebuilt]]`` checks compare the stamp line.
+     - serious
+     - Every earlier level was rebuilt with the changed scripts, its views
+       compared line by line apart from the stamp, and the restamped views
+       committed.
+     - sign-off ``rebuilt`` on all six levels; record Release 3.1
+   * - M1
+     - Six whole sign-offs in a row take about six hours, chain through
+       ``[frozen]`` starts, and two side by side would crowd the memory.
+     - minor
+     - ``make signoff`` builds the six layouts in two streams side by side,
+       runs the whole sign-offs one at a time and writes the time of each
+       part.
+     - ``make signoff`` (build/signoff_times.txt)
+   * - M2
+     - The power figure rests on the bank views' clock-edge energy, not on a
+       measured array.
+     - minor
+     - The specification and README give it as sign-off's figure on these
+       views.
+     - specification, What the figure rests on
+   * - M3
+     - Forcing the bank gates on in core reset would only spend power, since
+       the banks hold no reset state.
+     - minor
+     - The bank gates take no reset term.
+     - the locked bench's reset runs; the four-state reset check
+   * - M4
+     - ``[frozen]`` holds pins, pin order and outline, but not the bank
+       places or the M7 straps.
+     - minor
+     - The floorplan check holds both against release 3.0's final DEF, with
+       a bank moved by one site and the straps moved as bad cases.
+     - sign-off ``faults`` (bank_moved_one_site, held_straps_moved);
+       ``make check-floorplan-held-bad``
+   * - M5
+     - The pair banks' equal pipeline enables could let synthesis merge two
+       gates into one that drives pins 31.6 um apart.
+     - minor
+     - Each gate is an instance of ``bank_clock_gate`` with ``keep`` and
+       ``dont_touch``, and the layout sets ``dont_touch`` on it and its
+       output net from the floorplan on.
+     - the netlist's 20 ``ICGx5`` cells; the activity bench on the final
+       netlist
+   * - M6
+     - Moving the bank clocks early is capped by the 80 ps skew, which
+       counts the bank pins.
+     - minor
+     - The bank pins stay near the registers' mean arrival (5 to 15 ps late
+       at TT); hand taps that made them up to 28 ps early doubled the skew
+       and were set aside.
+     - the clock-tree check on the routed layout; sign-off ``clocks``
+   * - F1
+     - The activity bench took the accesses from the macros' own enables,
+       which are the gates' enables, so an enable wider than the access
+       passed: with the image banks' pipeline enable not qualified by the
+       pass and the correction read enable taken from every valid entry, 12
+       pins ran in 84% of the cycles, about 14 mW more, and every bench
+       passed.
+     - serious
+     - The bench derives each pin's expected accesses from its own
+       transactions, by pass, and fails a pin whose edges differ from them.
+       The over-wide enables are a bad case.
+     - ``make compact-lp-activity-wide-bad``; sign-off ``faults``
+   * - F2
+     - Tapping the bank gates through the tree builder gave every register
+       a fifth tree level: insertion at SS rose from 294.5 to 325.6 ps, and
+       the flow's latency spread at global route reached 85.9 ps.
+     - minor
+     - The specification states where the level went and gives every
+       trial's insertion and skew from the clock-tree check. A second trial
+       tapped the gates by hand with the builder on the registers alone: 10
+       ps less insertion, but skew doubled to 59 ps and one bank found no
+       early buffer within 60 um, so the final layout keeps the builder's
+       taps (298 ps, 33 ps).
+     - record Low-power slice gate trials; the clock-tree check on the
+       routed layout
+   * - F3
+     - ``dont_touch`` was set on the bank gates only in the clock-tree
+       stage, so placement's repair could resize a gate or buffer its
+       output, and the tree would then take it for a register gate.
+     - minor
+     - The floorplan stage sets ``dont_touch`` on each bank gate and its
+       output net.
+     - the placed database (every bank gate ``ICGx5``, one load each)
+   * - F4
+     - The bank gates instantiated the kit cell in the bank wrappers, not
+       behind a clock-gate wrapper.
+     - minor
+     - A wrapper ``bank_clock_gate`` holds the ``ICGx5`` cell, and the bank
+       wrappers instantiate it.
+     - sign-off ``structure`` and ``equiv``
+   * - F5
+     - The setting ``bank_gate_cell`` was read by no script.
+     - minor
+     - The clock-tree stage stops if a bank gate's cell differs from it.
+     - the clock-tree stage's log

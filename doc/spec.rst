@@ -1503,3 +1503,159 @@ of 11.5 um, each group's scan flop in the chains, inputs tied low and
 whose points that fit beside the banks come nearest to that count gives 44. Hold is repaired in sessions of their own that time the
 fast corner alone, as sign-off times it: once after the tree on the placed
 database and once after the timing ECO on the routed one.
+
+Release 3.1: the low-power compact slice
+----------------------------------------
+
+Sixteen compact slices draw about 2.3 W in the accelerator, and a slice that
+draws less lets the array fit a smaller power budget. Release 3.1 is release
+3.0 with each bank clock pin behind a clock gate of its own, in release 3.0's
+slot. Its sign-off name is ``projector_compact_lp``, and its power goal is at
+most 120 mW on the workload at TT, 15% below release 3.0's 142.0 mW.
+
+Power of the bank clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power figure of release 3.0 splits as follows (Low-power slice
+power, in the run records, gives the whole table).
+
+=====================================  ========
+part                                   mW
+=====================================  ========
+banks' clock pins                      56.5
+banks' fixed estimates (4 and 6 mW)    64.0
+banks' leakage and outputs             2.0
+logic, clock tree and hold buffers     19.5
+total                                  142.0
+=====================================  ========
+
+The bank views charge 1.345 pJ for every rising and every falling edge at a
+clock pin, whether or not the bank is read or written, so a free-running pin
+costs 2.69 pJ a cycle, 2.83 mW at 1.05 GHz. An image bank has one clock pin
+and a correction bank two (``rclk`` and ``wclk``), 20 pins in all, and none
+was gated. On the workload each bank is accessed in well under half of the
+cycles. The project's bank activity bench counts the accesses on each pin.
+
+==================  ========  ========  =========  =======  ========  =====  =======
+pin                 forward   back      tile load  zeroing  drain     total  share
+==================  ========  ========  =========  =======  ========  =====  =======
+image ``clk``       5,216     0         128        0        0         5,344  42.6%
+correction ``rclk`` 0         5,214     0          0        128       5,342  42.5%
+correction ``wclk`` 0         5,214     0          128      128       5,470  43.6%
+==================  ========  ========  =========  =======  ========  =====  =======
+
+The counts are per pin over 12,557 cycles after reset, and every bank of a
+kind has the same counts. A pin that runs only in those cycles saves about
+1.6 mW, 32.2 mW over the 20 pins, which would take the slice to about 110 mW.
+
+Bank gates
+~~~~~~~~~~
+
+Each bank clock pin is driven by a gate of its own, an instance of the
+wrapper ``bank_clock_gate`` in the bank wrapper: ``u_clock_gate`` in
+``image_bank`` and ``u_read_gate`` and ``u_write_gate`` in
+``correction_bank``. The enable is the access that the bank wrapper already
+decodes for that pin, chip enable for an image bank and read or write enable
+for a correction bank, so the pin sees an edge exactly in the cycles in which
+the macro samples an access. The enables are flops one mux and one AND gate
+back, and must meet the gate's setup, which comes one gate delay before the
+bank's clock edge. The test enable is ``scan_en``, as for the register gates,
+so the banks see the same clocks in shift as in release 3.0. The banks hold no
+reset state, so their gates are not forced on in core reset.
+
+The gate cell is ``ICGx5``. A bank clock pin is 25 fF, about fifty flops'
+clock pins, and the register gates' cell would drive it with 66 to 187 ps of
+slew at TT, against sign-off's 60 ps. The wrapper's cell carries ``keep`` and
+``dont_touch``, and the floorplan stage sets ``dont_touch`` on each bank gate
+and its output net, so no two gates are merged, none is resized and no
+repair buffers a bank pin's net. The tree leaves the bank gates out of the
+leaf stage's swap and cluster placement and puts each one just outside its
+bank's pin face, next to the clock pin. Each gate's clock pin is then a sink
+of the tree builder, which taps it earlier by the gate's delay.
+
+Bank gate trials
+~~~~~~~~~~~~~~~~
+
+Three placed trials confirmed the gates before routing (Low-power slice gate
+trials, in the run records). Slew and bank pin arrival are at TT on the held
+tree with wires estimated from placement, and insertion and skew come from
+the project's clock-tree check at SS, bank pins counted.
+
+=============================  ===============  ===============  ===============  ===========
+figure                         builder, first   hand taps        builder, final   release 3.0
+=============================  ===============  ===============  ===============  ===========
+bank pin slew at TT            34 to 37 ps      34 to 37 ps      34 to 38 ps      18 to 23 ps
+bank pins against registers    -15 to -6 ps     -28 to +16 ps    +5 to +15 ps     -6 to +3 ps
+insertion / skew at SS         310 / 30 ps      300 / 59 ps      298 / 33 ps
+tree buffers, levels           212, 4 to 5      154, 4 to 5      155, 4 to 5      189, 4
+hold buffers after the tree    4,051            4,127            4,566            4,309
+=============================  ===============  ===============  ===============  ===========
+
+In the first trial the builder reached the gated sinks early by giving most
+registers a fifth level, which raised the flow's insertion at SS from 294.5
+to 325.6 ps. Hand taps, with the builder working on the registers alone and
+each gate hung on the latest tree buffer that arrives a gate delay before
+the registers, took 10 ps off the insertion. The only such buffers are the
+third level's, 20 to 40 um from the banks, so the bank pins came 18 to 28 ps
+early, skew doubled, and the north-east bank found no early buffer within
+60 um. The final trial, with the gates in their wrapper and fixed from
+the floorplan on, let the builder place 155 buffers and keep skew at 33 ps,
+with the bank pins 5 to 15 ps late. That costs about 260 more hold buffers
+than release 3.0 and was kept.
+
+What stays
+~~~~~~~~~~
+
+* Function, ports, register map, pipeline and every latency, and the
+  throughput on the same workload.
+* Every target of release 3.0, with its die of 18,000 um2.
+* The die, core, pins, pin order, feed points, grid and bank places and
+  orientations of release 3.0's final layout, so the chip takes either slice
+  in the same slot. Sign-off's frozen check holds the pins, their order and
+  the outline against release 3.0's final DEF, and the project's floorplan
+  check holds the bank places and the M7 straps against the same file. Cells
+  and the clock tree are placed again.
+* The locked bench with release 1.1's and release 2.1's bench patches.
+
+Sources
+~~~~~~~
+
+The sources are release 3.0's with a patch of their own
+(``compact_lp/rtl.patch``), which adds the gates to the two bank wrappers and
+wires ``scan_en`` to them. ``rtl/``, ``tb/``, ``model/``, ``constraints/``,
+``eco/``, ``grade1200/`` and ``compact/`` are not edited. Synthesis is
+release 3.0's and keeps the 20 gates. It gave 39,253 cells by its own count
+(release 3.0: 39,154).
+
+Other levers
+~~~~~~~~~~~~
+
+Sign-off measured 109.2 mW on the final layout (Low-power slice power, in
+the run records). The banks' fixed estimates and their remaining clock energy
+make up about 88 mW of it, and the logic about 20 mW, spread over the
+scatter-add, lanes, clock tree, line-sum and the rest at 3 mW or less each.
+The hold buffers on the banks' inputs, about 5,000 cells, take 0.7 mW. Bank
+pins clocked 6 to 15 ps early (the first gate trial) took 969 hold buffers
+off, 0.16 mW, but the deeper register tree that the builder gave them left
+that layout 0.29 mW higher in all. The sizing that the flow's pessimistic
+extraction adds was not tried. No lever beyond the bank gates was taken
+into the release layout, which meets the goal with 10.8 mW to spare.
+
+What the figure rests on
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The saving rests on the bank views' 1.345 pJ a clock edge, which does not
+depend on the chip enable, on top of the customer's estimates of 4 and 6 mW a
+bank. It is sign-off's figure on these views, a model's figure, and not a
+measured saving of the array.
+
+Tests
+~~~~~
+
+A stuck-on enable changes no output, so the locked bench cannot catch it. The
+bank activity bench runs the workload on the RTL and on the final netlist,
+counts each bank clock pin's rising edges against the cycles in which that
+bank is accessed on that clock, and fails on any pin that differs, in count
+or in any single cycle. Release 3.0's netlist fails it on all 20 pins, and the
+RTL with the correction banks' read enables tied on fails on the eight read
+pins.
