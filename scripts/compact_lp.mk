@@ -70,7 +70,7 @@ COMPACT_LP_CHECKS := check-floorplan check-power-sources check-clock-tree check-
 COMPACT_LP_CHECKS_BAD := check-floorplan-slot-bad check-floorplan-held-bad check-power-sources-bad \
 	check-clock-tree-bad check-slvt-bad grid-tracks-bad check-scan-shift-bad check-reset-x-bad \
 	check-gate-assertions-bad check-gds-layers-bad check-views-timing-bad check-views-lef-bad \
-	compact-saturation-bad compact-lp-activity-bad compact-lp-activity-tied-bad
+	compact-saturation-bad compact-lp-activity-bad compact-lp-activity-tied-bad compact-lp-activity-wide-bad
 
 .PHONY: compact-lp-checks compact-lp-checks-bad compact-lp-signoff check-floorplan-held-bad
 .PHONY: compact-lp-saturation compact-lp-saturation-netlist
