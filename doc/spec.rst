@@ -1536,13 +1536,13 @@ and a correction bank two (``rclk`` and ``wclk``), 20 pins in all, and none
 was gated. On the workload each bank is accessed in well under half of the
 cycles. The project's bank activity bench counts the accesses on each pin.
 
-==================  ========  ========  =========  =======  ========  =====  =======
-pin                 forward   back      tile load  zeroing  drain     total  share
-==================  ========  ========  =========  =======  ========  =====  =======
-image ``clk``       5,216     0         128        0        0         5,344  42.6%
-correction ``rclk`` 0         5,214     0          0        128       5,342  42.5%
-correction ``wclk`` 0         5,214     0          128      128       5,470  43.6%
-==================  ========  ========  =========  =======  ========  =====  =======
+====================  ========  ========  =========  =======  ========  =====  =======
+pin                   forward   back      tile load  zeroing  drain     total  share
+====================  ========  ========  =========  =======  ========  =====  =======
+image ``clk``         5,216     0         128        0        0         5,344  42.6%
+correction ``rclk``   0         5,214     0          0        128       5,342  42.5%
+correction ``wclk``   0         5,214     0          128      128       5,470  43.6%
+====================  ========  ========  =========  =======  ========  =====  =======
 
 The counts are per pin over 12,557 cycles after reset, and every bank of a
 kind has the same counts. A pin that runs only in those cycles saves about

@@ -987,6 +987,61 @@ Not checked for release 2.1: the wrap of ``ROWS``, ``ENTRIES`` and
 2^32 - 1, which the ports do not show and where both answers are equal; eight
 lanes; and a bus reset during the saturation runs.
 
+Release 3.1: the low-power compact slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's bench is release 3.0's: the locked bench with release 1.1's and
+2.1's patches, on the low-power RTL. Every bank pin that misses an edge in an
+access cycle loses a read or a write, which the locked bench's comparisons
+see. An enable that is stuck on, or wider than the access, changes no
+output, so the project's bank activity bench covers it
+(``compact_lp/tests/activity_tb.sv``).
+
+The activity bench runs the locked bench's workload unchanged, with a monitor
+beside it. From the transactions at the row and tile ports it works out the
+accesses that each of the 20 bank clock pins owes: one read of every image
+bank for each forward entry, one read and one write of every correction bank
+for each back entry, and the image and correction accesses of each tile beat
+(a correction read also clears the word through the write pins). It counts
+the rising edges at each macro clock pin and fails a pin whose edges differ
+from what it owes, or whose edge and enable part in any cycle. It prints each
+pin's accesses by pass. ``make compact-lp-activity`` runs it on the RTL and
+``make compact-lp-activity-netlist`` on the final netlist with the banks'
+models and cell models from the kit's Liberty.
+
+==================================  ==============================================  ===========================
+bad case                            what it breaks                                  fails on
+==================================  ==============================================  ===========================
+release 3.0's netlist               every bank clock runs in every cycle            all 20 pins
+read enables tied on                the correction banks' read gates always on      the eight ``rclk`` pins
+over-wide enables                   image chip enable not qualified by the pass,    the four image and eight
+                                    correction read enable on every valid entry     ``rclk`` pins
+==================================  ==============================================  ===========================
+
+The three run as ``make compact-lp-activity-bad``, ``-tied-bad`` and
+``-wide-bad``.
+
+The planted faults of release 3.1 are release 3.0's eleven on the low-power
+sources, and four of the bank gates, each caught by the activity bench on
+the RTL: the read gates' enable tied on (``bank_gate_always_on``), the write
+gates' test enable tied on (``bank_gate_test_enable_on``), an image bank
+clocked past its gate (``bank_gate_left_out``) and the over-wide enables
+(``bank_enable_too_wide``). The own checks' bad cases of release 3.0 are
+planted again on the low-power layout, with a bank moved by one site and the
+M7 straps moved for the held floorplan.
+
+On sign-off's default draw the mutants of the bank wrappers' enables
+(``sram_ce`` stuck at 1 is mutant 90) are caught by the locked bench, since
+each also changes the macro's own enable. Mutant 14, the test enable of
+correction bank 1's write gate stuck at 1, survives it: the pin then runs in
+every cycle and no output changes. The activity bench is its test. With the
+write gates' test enable tied high it fails the eight ``wclk`` pins at
+12,557 edges against 5,470 owed, and the planted fault
+``bank_gate_test_enable_on`` holds that. Survivors 104 and 109 are release
+1.0's. Not checked for release 3.1: the bank pins'
+edges during reset and scan shift, where the gates run free, eight lanes, and
+a simulation of the netlist with cell delays.
+
 Not checked
 -----------
 

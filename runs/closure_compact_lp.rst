@@ -32,9 +32,11 @@ timing ECO             setup -4.4 ps repaired to +9.5 ps; 319 nets routed
                        again, router violations 0
 ``hold``               252 hold buffers, 258 nets routed again, router
                        violations 0; hold +7.7 ps to +12.5 ps at FF
-rounds                 round 1: setup +9.4 ps at SS and hold +12.5 ps at FF
-                       met, nothing repaired
-final                  setup +9.4 ps at SS after the hold repair
+rounds                 round 1: setup +3.9 ps at SS (slow corner alone) and
+                       hold +12.5 ps at FF met, nothing repaired; the final
+                       DEF equals the one built without the rounds
+final                  setup +9.4 ps at SS after the hold repair, with both
+                       corners loaded
 sign-off               setup +31.8 ps at SS; hold +12.5 ps at FF, +23.8 ps
                        at TT, +42.3 ps at SS; latency 261.0 ps, skew 36.3
                        ps; 109.2 mW at TT
@@ -68,18 +70,18 @@ rounds.
 The stage was tried on copies of release 3.0's hold database with release
 3.0's margins (0 ps setup at SS, 10 ps hold at FF):
 
-====================================  ==========================================  ==============
-case                                  rounds                                      result
-====================================  ==========================================  ==============
-release 3.0 as built                  setup +35.5, hold +13.9, nothing repaired   met, output
-                                                                                  equal to input
-clock tightened to 912 ps             setup -4.5 to +8.7, hold +12.2              met in round 1
-10,413 hold buffers added at FF alone setup -135.7 to +12.0, hold +14.1           met in round 1
-clock tightened to 882 ps             setup -34.5 to +5.3, hold +2.8 to +8.3;     met in round 3
-                                      hold +8.3 to +11.6; nothing left
-clock tightened to 802 ps             setup -114.5 to -54.3 over three rounds     fails after
-                                                                                  round 3
-====================================  ==========================================  ==============
+======================================  ==========================================  ==============
+case                                    rounds                                      result
+======================================  ==========================================  ==============
+release 3.0 as built                    setup +35.5, hold +13.9, nothing repaired   met, output
+                                                                                    equal to input
+clock tightened to 912 ps               setup -4.5 to +8.7, hold +12.2              met in round 1
+10,413 hold buffers added at FF alone   setup -135.7 to +12.0, hold +14.1           met in round 1
+clock tightened to 882 ps               setup -34.5 to +5.3, hold +2.8 to +8.3;     met in round 3
+                                        hold +8.3 to +11.6; nothing left
+clock tightened to 802 ps               setup -114.5 to -54.3 over three rounds     fails after
+                                                                                    round 3
+======================================  ==========================================  ==============
 
 The hold repair works on estimated wires and can end a few ps short of its
 margin once the wires are extracted, so a hold session that ends short is

@@ -85,13 +85,13 @@ locked workload and counts, for each bank clock pin, the cycles in which the
 bank is accessed on that clock, by pass. Every bank of a kind has the same
 counts, over 12,557 cycles after reset.
 
-==================  ========  ========  =========  =======  ========  =====  =======
-pin                 forward   back      tile load  zeroing  drain     total  share
-==================  ========  ========  =========  =======  ========  =====  =======
-image ``clk``       5,216     0         128        0        0         5,344  42.6%
-correction ``rclk`` 0         5,214     0          0        128       5,342  42.5%
-correction ``wclk`` 0         5,214     0          128      128       5,470  43.6%
-==================  ========  ========  =========  =======  ========  =====  =======
+====================  ========  ========  =========  =======  ========  =====  =======
+pin                   forward   back      tile load  zeroing  drain     total  share
+====================  ========  ========  =========  =======  ========  =====  =======
+image ``clk``         5,216     0         128        0        0         5,344  42.6%
+correction ``rclk``   0         5,214     0          0        128       5,342  42.5%
+correction ``wclk``   0         5,214     0          128      128       5,470  43.6%
+====================  ========  ========  =========  =======  ========  =====  =======
 
 Expected against measured
 -------------------------

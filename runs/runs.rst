@@ -232,3 +232,39 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 8,178 um2 without macros
      - Release 3.0
+   * - low-power first trial (85294ab)
+     - routed; sign-off slack, clocks, power, drop
+     - +26.8 ps (sign-off)
+     - 0
+     - +11.4 ps (sign-off)
+     - 4,604 tracks (last global route)
+     - 0
+     - 109.5 mW (cell area not read)
+     - Low-power slice gate trials
+   * - low-power hand taps
+     - held tree (not routed)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Low-power slice gate trials
+   * - low-power final (1053889)
+     - routed; sign-off without lock, bench, faults and record
+     - +31.8 ps (sign-off)
+     - 0
+     - +12.5 ps (sign-off)
+     - 3,795 tracks (last global route)
+     - 0
+     - 8,189 um2 without macros; 109.2 mW
+     - Low-power slice closure, Low-power slice power
+   * - low-power whole sign-off with --record (layout of 1053889)
+     - whole sign-off, SIGNOFF PASS
+     - +31.8 ps (sign-off)
+     - 0
+     - +12.5 ps (sign-off)
+     - 3,795 tracks (last global route)
+     - 0
+     - 8,189 um2 without macros; 109.2 mW
+     - Low-power slice sign-off

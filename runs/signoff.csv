@@ -79,3 +79,19 @@ projector_compact,setup_slack_ns,0.047158
 projector_compact,synth_cells,39142
 projector_compact,timed_endpoints,46790
 projector_compact,wire_length_um,416833
+projector_compact_lp,bench_back_entries_per_cycle,1
+projector_compact_lp,bench_forward_entries_per_cycle,1
+projector_compact_lp,bench_row_to_sum_latency,12
+projector_compact_lp,cell_area_um2,8188.97
+projector_compact_lp,core_area_um2,16617
+projector_compact_lp,die_area_um2,18000
+projector_compact_lp,excepted_endpoints,2684
+projector_compact_lp,exceptions,10
+projector_compact_lp,hold_slack_ns,0.012491
+projector_compact_lp,max_delays_ns,10.952
+projector_compact_lp,period_ns,0.952
+projector_compact_lp,power_mw,109.244
+projector_compact_lp,setup_slack_ns,0.031775
+projector_compact_lp,synth_cells,39241
+projector_compact_lp,timed_endpoints,46828
+projector_compact_lp,wire_length_um,403430
