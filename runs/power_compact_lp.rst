@@ -77,6 +77,18 @@ fill, decap and tap                                         0.00             36,
 total                                                      142.0             85,717           109.5             85,507     109.2       86,925      -32.8
 ================================================  ==============  =================  ==============  =================  ========  ===========  =========
 
+Largest instances
+-----------------
+
+In every run the 12 banks are the 12 largest instances, the correction banks
+first. Release 3.0's correction banks drew 5.81 to 5.84 mW each and its image
+banks 2.97 to 3.01 mW, of which 5.65 and 2.83 mW were clock-pin energy. In the
+final layout they draw 2.58 to 2.62 mW and 1.34 to 1.38 mW, of which 2.43 and
+1.20 mW. The next are clock tree buffers at 0.03 to 0.05 mW each
+(``clkbuf_leaf_6_clock_tap`` and ``clkbuf_leaf_31_clock_tap`` in the final
+layout, ``clkbuf_0_clock_tap`` in release 3.0). The script prints the full
+lists with ``--top``.
+
 Bank activity
 -------------
 

@@ -268,3 +268,12 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 8,189 um2 without macros; 109.2 mW
      - Low-power slice sign-off
+   * - release 3.1 (37c46c6)
+     - whole sign-off with --release
+     - +31.8 ps (sign-off)
+     - 0
+     - +12.5 ps (sign-off)
+     - 3,795 tracks (last global route)
+     - 0
+     - 8,189 um2 without macros; 109.2 mW
+     - Release 3.1
