@@ -1413,6 +1413,17 @@ module projector_tb;
     end
 
     // 2: a row after eight back-to-back map writes waits for update_pending to clear
+    // A single CTRL or map write with nothing outstanding, and a STATUS read in its data phase.
+    for (int k = 0; k < 2; k++) begin
+      logic [7:0] addr;
+      addr = k == 0 ? CTRL : DIAG_MAP0;
+      wait_applied();
+      repeat (40) @(negedge hclk);
+      ahb_run('{ahb_op(1, addr, register_value(addr)), ahb_op(0, STATUS)}, results);
+      if (results[1].rdata[1] !== 1'b1)
+        fail($sformatf("STATUS.update_pending clear in the transfer right after a write of %h", addr));
+    end
+    wait_applied();
     for (int k = 0; k < 4; k++) begin
       reg_write(DIAG_MAP0 + 8'(4 * k), 0);
       reg_write(MID_MAP0 + 8'(4 * k), 0);
