@@ -432,9 +432,10 @@ Its cells and banks are placed anew. The views are kept in
 ``build/grade1200/views/``. The port budgets in picoseconds are release 1.0's,
 so a chip that drives the grade must meet them at the shorter period.
 
-Latency at the ports grows by one cycle in the forward pass (a row's first
-sum beat comes 13 cycles after its last entry is taken, against 12) and by
-two cycles in the back pass, whose correction writes land at stage 11.
+Latency at the ports grows by one cycle in the forward pass (a one-entry row's
+first sum beat comes 13 cycles after its header is taken, against 12, and each
+further entry adds one cycle) and by two cycles in the back pass, whose
+correction writes land at stage 11.
 Nothing else at the ports changes, the tile port's cycle behaviour included.
 The host's drain step reads ``ROWS`` as in release 1.0, which counts a back
 row at its last write.

@@ -312,7 +312,10 @@ matches a transfer gives its response.
      - OKAY, no wait state
    * - write of ``STATUS``, ``ROWS``, ``ENTRIES``, ``STALLS`` or ``CLIPS``
      - OKAY, no wait state, ignored
-   * - write of ``CTRL`` or a map word, no core access outstanding
+   * - write of ``CTRL`` or a map word, no core access outstanding. An access
+       is outstanding until its handshake is back at rest, a few ``clk`` and
+       ``hclk`` cycles after its data phase ends or after ``STATUS`` shows its
+       write applied.
      - OKAY, no wait state, ``update_pending`` set until the core has applied
        and acknowledged it
    * - write of ``CTRL`` or a map word, a core access outstanding
@@ -400,7 +403,8 @@ Counters
 * ``ENTRIES`` counts each entry at issue.
 * ``STALLS`` counts each cycle in which the decompressor offers an entry and
   issue holds it, whatever the cause (enable low, ratio set missing, no free
-  sum set, tile request, register write).
+  sum set, tile request, register write). With ``LANES`` = 8 the second
+  cycle of an entry is not counted.
 * ``CLIPS`` counts each correction write (stage 9) in which at least one of
   the sixteen sums exceeded 2^32 - 1 and was written as 2^32 - 1. A write
   counts once, however many of its slots clip. A slot that already holds
@@ -502,11 +506,12 @@ Each reset may be asserted alone, at any time, in the middle of traffic.
      - ``rst_n`` alone
      - ``ahb_hresetn`` alone
    * - ``row_ready``, ``ratio_ready``, ``tile_req_ready``
-     - low from assertion until no later than the fourth rising edge of
-       ``clk`` after ``rst_n`` rises
+     - low from the first rising edge of ``clk`` after ``rst_n`` falls until
+       no later than the fourth rising edge of ``clk`` after ``rst_n`` rises.
+       A beat taken at that edge is discarded.
      - unchanged
    * - ``sum_valid``, ``tile_rsp_valid``
-     - low
+     - low from the first rising edge of ``clk`` after ``rst_n`` falls
      - unchanged
    * - accepted row beats, ratio sets, sum sets, tile requests and responses,
        entries in the pipeline
@@ -611,8 +616,10 @@ Drain
 10. Read ``CLIPS`` and compare it with the value read at the previous drain,
     or with 0 after a core reset. If it has moved, at least one correction
     write of this tile saturated, and an accumulator that reads 2^32 - 1 may
-    have lost part of its sum. If it has not, every accumulator holds its
-    exact sum, however bright the tile.
+    have lost part of its sum. If it has not moved and is below 2^32 - 1,
+    every accumulator holds its exact sum, however bright the tile. From
+    release 2.1 the count no longer moves at 2^32 - 1, and only a core reset
+    restarts it.
 11. Read the 512 correction beats. Each read returns the corrections and
     clears them, which leaves the banks ready for the next tile.
 12. Load the next tile's image beats (step 3) and continue from step 7.

@@ -121,7 +121,8 @@ Units
    * - row decompressor
      - ``row_decompressor``
      - ``u_decompressor``
-     - row beats to one entry a cycle, five beats of read-ahead
+     - row beats to one entry a cycle, five entry beats of read-ahead (a
+       header takes no room)
    * - pass control
      - ``pass_control``
      - ``u_pass_control``
@@ -299,8 +300,10 @@ Queues and throughput
 A forward row sends four sum beats and a back row takes four ratio beats, so a
 row of fewer than four entries would hold issue if these were double buffered.
 The line sums therefore have a queue of five sets, the ratios a queue of four
-sets, and the decompressor five beats of read-ahead. It sustains one entry a
-cycle across row boundaries, with no bubble at a header. The depths were
+sets, and the decompressor five entry beats of read-ahead (a header takes no
+room). It sustains one entry a cycle across row boundaries on the workload.
+Rows of fewer than four entries can wait for a line-sum set, and rows of one
+entry take two beats of the row port each. The depths were
 checked against the workload and the bench's short-row patterns. The plan's
 four sets and four beats each lost a forward cycle there (the verification
 plan, Results), so both grew to five. A sum set is held from its row's first
@@ -355,7 +358,9 @@ shift        both ports   10 ns (100 MHz)     scan shift, mode ``shift``
 ===========  ===========  ==================  ====================================
 
 The core clock is one eighth of the 8,400 MT/s LPDDR5X rate. The only path
-between the two functional clocks is the handshake in ``ahb_regs``.
+between the two functional clocks is the handshake in ``ahb_regs``. Function
+does not depend on the ratio of the two clocks. Each runs at its period in the
+table or slower.
 
 Resets
 ~~~~~~
@@ -1046,12 +1051,16 @@ fewer than four entries queue their sets behind each other. With ``S`` sets a
 row issues without waiting when every run of ``m >= S - 1`` rows ahead of it
 holds at least ``11 + 4 (m - S + 1)`` entries in the grade (10 in release 1.1).
 
+Each sequence in the table below follows a row of 16 entries and is closed by
+a long row of 32, with every input valid and every output ready. The table
+counts the cycles lost over the whole sequence.
+
 ==============================  ===============  ==========  ==========
 rows ahead of a long row        release 1.1, 5   grade, 5    grade, 6
 ==============================  ===============  ==========  ==========
 5, 5, 4, 1, 4                   no loss          no loss     no loss
-2, 2, 2, 2, 6                   no loss          1 cycle     no loss
-1, 1, 1, 5, 5                   no loss          1 cycle     no loss
+2, 2, 2, 2, 6                   2 cycles         3 cycles    no loss
+1, 1, 1, 5, 5                   2 cycles         3 cycles    no loss
 4, 1, 4, 1 (10 entries)         no loss          1 cycle     no loss
 the workload (353 rows)         no loss          no loss     no loss
 ==============================  ===============  ==========  ==========
