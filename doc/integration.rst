@@ -220,7 +220,9 @@ Resets
 ------
 
 Each reset may be asserted alone, in mid-traffic, while the other domain runs.
-While the core is in reset its readies are low, so no port accepts a transfer.
+The core's readies are low from the first rising edge of ``clk`` after
+``rst_n`` falls, so no port accepts a transfer after that edge until the
+release.
 The interface description (Resets) lists what each reset clears and keeps.
 
 .. list-table::

@@ -203,10 +203,11 @@ Handshakes
 
 A beat moves at a rising edge of ``clk`` at which valid and ready are both
 high, and its data are sampled at that edge. Each ready is a flop that depends
-only on the room in its queue, not on a valid, and it is low while the
-core is in reset. When the block sends (``sum_*``, ``tile_rsp_*``), it holds
-valid and data stable until the beat is taken. The block places no rule on the
-host's valids, and a beat offered while ready is low is simply not taken.
+only on the room in its queue, not on a valid, and the core reset holds it low
+as listed in Resets. When the block sends (``sum_*``, ``tile_rsp_*``), it
+holds valid and data stable until the beat is taken. The block places no
+rule on the host's valids, and a beat offered while ready is low is simply not
+taken.
 
 In what follows, edge ``n`` is the rising edge of ``clk`` at which a transfer
 is taken.

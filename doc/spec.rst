@@ -377,13 +377,14 @@ Resets
   is used directly as the synchronous reset of the AHB-Lite state machine and
   is timed as an AHB-Lite input.
 
-A reset of one domain leaves the other running. While the core is in reset its
-ports accept nothing (readies low), and the AHB-Lite side answers an access
-to a core register with an ERROR response. During ``ahb_hresetn``,
-``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, as AHB-Lite requires.
-``rst_n`` clears the enable, the alias maps and the counters, while
-``ahb_hresetn`` changes none of them. What each reset clears and keeps is
-listed in the interface description.
+A reset of one domain leaves the other running. The core's readies are low
+from the first rising edge of ``clk`` after ``rst_n`` falls, so its ports
+accept nothing after that edge until the release. While the core is in reset
+the AHB-Lite side answers an access to a core register with an ERROR
+response. During ``ahb_hresetn``, ``ahb_hreadyout`` is high and
+``ahb_hresp`` is OKAY, as AHB-Lite requires. ``rst_n`` clears the enable,
+the alias maps and the counters, while ``ahb_hresetn`` changes none of them.
+What each reset clears and keeps is listed in the interface description.
 
 Clock gating
 ~~~~~~~~~~~~
