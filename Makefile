@@ -121,7 +121,7 @@ PIN_ORDER_VIEW := views/projector.lef
 export FLOW_SETTINGS
 ROUTE_SOURCE_STAGE := cts_hold
 FINAL_SOURCE_STAGE := rounds
-VIEW_EXTRA_SOURCES := eco/clips/rtl.patch compact/rtl.patch compact_lp/rtl.patch
+VIEW_EXTRA_SOURCES := eco/clips/rtl.patch compact/rtl.patch compact_lp/rtl.patch eco/ahbfix/rtl.patch
 endif
 
 ECO ?=
@@ -146,6 +146,7 @@ all: synth
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/ahbfix.mk
 include scripts/eco.mk
 include scripts/grade.mk
 include scripts/clipsat.mk

@@ -15,12 +15,13 @@ CLIPSAT_MAKE = $(MAKE) GRADE=1200 ECO=clipsat -o $(CLIPSAT_PNR)/eco.odb
 .PHONY: clipsat-checks clipsat-checks-bad clipsat-signoff
 
 # PATCHED SOURCES
-# The grade's RTL with the saturating count, and release 1.1's patched bench
+# The grade's RTL with the saturating count and the AHB-Lite mend, and
+# release 1.1's patched bench
 # and model with the same rule. As for release 1.1, a copy is made again
 # only when the content of its sources or patches changes.
 $(CLIPSAT_DIR)/rtl.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(wildcard grade1200/rtl/*)) $(CLIPSAT_RTL_PATCH) > $@.new
+	@sha256sum $(sort $(wildcard grade1200/rtl/*)) $(CLIPSAT_RTL_PATCH) $(AHBFIX_RTL_PATCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CLIPSAT_DIR)/bench.sha: FORCE
@@ -34,6 +35,7 @@ $(CLIPSAT_SRC)/rtl.done: $(CLIPSAT_DIR)/rtl.sha
 	mkdir -p $(CLIPSAT_SRC)
 	cp -r grade1200/rtl $(CLIPSAT_SRC)/
 	patch -d $(CLIPSAT_SRC) -p1 --quiet --no-backup-if-mismatch < $(CLIPSAT_RTL_PATCH)
+	patch -d $(CLIPSAT_SRC) -p1 --quiet --no-backup-if-mismatch < $(AHBFIX_RTL_PATCH)
 	touch $@
 
 $(CLIPSAT_SRC)/bench.done: $(CLIPSAT_DIR)/bench.sha $(CLIPS_SRC)/bench.done
@@ -77,11 +79,19 @@ clipsat-layout:
 	$(GRADE_1200_MAKE) final
 	$(MAKE) $(CLIPSAT_PNR)/eco.odb
 
-$(CLIPSAT_PNR)/eco.odb: $(CLIPSAT_START) $(CLIPSAT_SCRIPT) flow/settings.tcl flow/setup.tcl grade1200/flow/settings.tcl
+# The AHB-Lite mend is a second metal-only edit on the first one's database,
+# kept as clipsat.odb, and writes the same stage.
+$(CLIPSAT_PNR)/eco.odb: $(CLIPSAT_START) $(CLIPSAT_SCRIPT) $(AHBFIX_SCRIPT) flow/settings.tcl flow/setup.tcl \
+		grade1200/flow/settings.tcl
 	mkdir -p $(@D)
 	ECO_START=$(CLIPSAT_START) PNR_DIR=$(@D) FLOW_SETTINGS=grade1200/flow/settings.tcl \
 	    OUTLINE_DEF=$(BUILD)/pnr/projector.def SDC_FILE=grade1200/constraints/flow.sdc \
 	    $(PNR) $(PNR_FLAGS) -log $(@D)/eco.log $(CLIPSAT_SCRIPT)
+	mv $(@D)/eco.odb $(@D)/clipsat.odb
+	mv $(@D)/eco.def $(@D)/clipsat.def
+	ECO_START=$(@D)/clipsat.odb PNR_DIR=$(@D) FLOW_SETTINGS=grade1200/flow/settings.tcl \
+	    OUTLINE_DEF=$(BUILD)/pnr/projector.def SDC_FILE=grade1200/constraints/flow.sdc \
+	    $(PNR) $(PNR_FLAGS) -log $(@D)/ahbfix.log $(AHBFIX_SCRIPT)
 
 # The final database is made here, since the sub-make below takes the
 # edit's database as given and would not remake it after a new edit.

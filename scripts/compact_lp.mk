@@ -12,11 +12,12 @@ COMPACT_LP_MAKE = $(MAKE) COMPACT_LP=1
 .PHONY: compact-lp-fault
 
 # SOURCES
-# Release 3.0's sources with the bank clock gates on top. A copy is made
-# again only when the content of its sources or patches changes.
+# Release 3.0's sources with the bank clock gates and the AHB-Lite mend on
+# top. A copy is made again only when the content of its sources or patches
+# changes.
 $(COMPACT_LP_DIR)/rtl.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(wildcard rtl/*)) $(CLIPS_RTL_PATCH) $(COMPACT_RTL_PATCH) $(COMPACT_LP_RTL_PATCH) > $@.new
+	@sha256sum $(sort $(wildcard rtl/*)) $(CLIPS_RTL_PATCH) $(COMPACT_RTL_PATCH) $(COMPACT_LP_RTL_PATCH) $(AHBFIX_RTL_PATCH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(COMPACT_LP_SRC)/rtl.done: $(COMPACT_LP_DIR)/rtl.sha
@@ -26,6 +27,7 @@ $(COMPACT_LP_SRC)/rtl.done: $(COMPACT_LP_DIR)/rtl.sha
 	patch -d $(COMPACT_LP_SRC) -p1 --quiet --no-backup-if-mismatch < $(CLIPS_RTL_PATCH)
 	patch -d $(COMPACT_LP_SRC) -p1 --quiet --no-backup-if-mismatch < $(COMPACT_RTL_PATCH)
 	patch -d $(COMPACT_LP_SRC) -p1 --quiet --no-backup-if-mismatch < $(COMPACT_LP_RTL_PATCH)
+	patch -d $(COMPACT_LP_SRC) -p1 --quiet --no-backup-if-mismatch < $(AHBFIX_RTL_PATCH)
 	touch $@
 
 $(addprefix $(COMPACT_LP_SRC)/,$(COMPACT_LP_RTL_FILES)): $(COMPACT_LP_SRC)/rtl.done ;

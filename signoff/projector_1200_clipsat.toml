@@ -146,8 +146,9 @@ reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells an 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_hclk_core_reset.stage1"]
 modes = ["func"]
-reason = "rst_n asserts asynchronously and is released by the two-flop reset synchronizers on clk and hclk"
+reason = "rst_n clears both flops of the clk reset synchronizer and the first flop of the hclk one asynchronously, and both release through two flops. The hclk copy asserts through its second flop at an hclk edge, so the AHB-Lite side sees the core reset at one edge in every flop. The core's flops take core_rst_n as a synchronous reset that clears them while it is held"
 
 [[crossing]]
 scheme = "other"
@@ -241,6 +242,28 @@ patch = "eco/clipsat/faults/held_layer_free.patch"
 build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
 fails = "frozen"
 needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+# The AHB-Lite edit with its reset move or its STATUS rewiring left out.
+[[fault]]
+name = "reset_clear_left_on"
+patch = "eco/ahbfix/faults/clear_left_on_reset.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+fails = "crossings"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "status_gate_left_out"
+patch = "eco/ahbfix/faults/status_gate_left_out.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+fails = "equiv"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+# The pending bit's mend undone in the patched RTL, caught by the locked
+# bench's review run.
+[[fault]]
+name = "pending_at_request"
+build = "make clipsat-fault FAULT=eco/ahbfix/faults/pending_at_request.patch"
+fails = "bench:run/test=review"
 
 # The saturation rule planted in the patched RTL: the locked bench never
 # reaches 2^32 - 1, so the saturation bench catches it. The copy of the

@@ -128,8 +128,9 @@ reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells an 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_hclk_core_reset.stage1"]
 modes = ["func"]
-reason = "rst_n asserts asynchronously and is released by the two-flop reset synchronizers on clk and hclk"
+reason = "rst_n clears both flops of the clk reset synchronizer and the first flop of the hclk one asynchronously, and both release through two flops. The hclk copy asserts through its second flop at an hclk edge, so the AHB-Lite side sees the core reset at one edge in every flop. The core's flops take core_rst_n as a synchronous reset that clears them while it is held"
 
 [[crossing]]
 scheme = "other"
@@ -257,6 +258,21 @@ name = "bank_gate_left_out"
 build = "make compact-lp-fault FAULT=compact_lp/faults/bank_gate_left_out.patch"
 command = "make -o build/compact_lp/src/rtl.done compact-lp-activity"
 says = "ACTIVITY FAIL: image0 clk edges"
+
+# The AHB-Lite mend undone. The pending bit is caught by the locked bench's
+# review run. The reset's clear, put back in the RTL, is caught by the
+# crossing check on the placed netlist, which the fault's build writes as
+# the layout.
+[[fault]]
+name = "pending_at_request"
+build = "make compact-lp-fault FAULT=eco/ahbfix/faults/pending_at_request.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "reset_asserted_asynchronously"
+build = "make compact-lp-fault FAULT=eco/ahbfix/faults/reset_asserted_asynchronously.patch && make COMPACT_LP=1 PNR_THREADS=4 -o build/compact_lp/src/rtl.done place && cp build/compact_lp/pnr/place.def build/compact_lp/pnr/projector.def"
+fails = "crossings"
+needs = ["build/compact/pnr/projector.def"]
 
 # CHECK FAULTS
 # The own checks on the low-power layout and sources, each run as make runs
