@@ -81,7 +81,7 @@ clipsat-layout:
 
 # The AHB-Lite mend is a second metal-only edit on the first one's database,
 # kept as clipsat.odb, and writes the same stage.
-$(CLIPSAT_PNR)/eco.odb: $(CLIPSAT_START) $(CLIPSAT_SCRIPT) $(AHBFIX_SCRIPT) flow/settings.tcl flow/setup.tcl \
+$(CLIPSAT_PNR)/eco.odb: $(CLIPSAT_START) $(CLIPSAT_SCRIPT) $(AHBFIX_SCRIPT) eco/held_layers.tcl flow/settings.tcl flow/setup.tcl \
 		grade1200/flow/settings.tcl
 	mkdir -p $(@D)
 	ECO_START=$(CLIPSAT_START) PNR_DIR=$(@D) FLOW_SETTINGS=grade1200/flow/settings.tcl \

@@ -124,7 +124,7 @@ else
 # from and from the ECO's script and RTL patch, which are all that shape its
 # layout, and release 2.1's also from the AHB-Lite mend's.
 VIEW_SOURCES := $(filter-out $(BUILD)/%,$(VIEW_SOURCES)) $(if $(GRADE),$(addprefix $(GRADE_SRC)/,$(DESIGN_RTL)),$(DESIGN_RTL)) \
-	$(wildcard eco/$(ECO)/*.tcl) eco/$(ECO)/rtl.patch $(if $(filter clipsat,$(ECO)),$(AHBFIX_SCRIPT) $(AHBFIX_RTL_PATCH))
+	$(wildcard eco/$(ECO)/*.tcl) eco/$(ECO)/rtl.patch $(if $(filter clipsat,$(ECO)),eco/held_layers.tcl $(AHBFIX_SCRIPT) $(AHBFIX_RTL_PATCH))
 
 lint check-reset-x check-reset-x-bad: $(RTL)
 sim check-gate-assertions-bad: $(RTL) $(BENCH)

@@ -10,13 +10,14 @@ gds = "build/eco/clipsat/pnr/projector.gds"
 
 # METAL-ONLY EDIT
 # The start is release 2.0's final DEF, written from its final database in
-# the same session. The edit reroutes 27 nets, whose old and new routes
-# reach from M1 to M6, so only M7 and V6 are held.
+# the same session. The saturation edit reroutes 27 nets and the AHB-Lite
+# mend 12, whose old and new routes reach from M1 to M6, so only M7 and V6
+# are held.
 [frozen]
 start = "build/grade1200/pnr/projector.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M7", "V6"]
-reason = "release 2.1 makes CLIPS saturate by rewiring release 2.0's spare cells in metal only, so every cell, fill cell, clock tree cell and pin stays where it was, and M7 and V6, which no changed net reaches, keep their shapes"
+reason = "release 2.1 makes CLIPS saturate and mends the AHB-Lite side by rewiring release 2.0's spare cells and one flop's clear in metal only, so every cell, fill cell, clock tree cell and pin stays where it was, and M7 and V6, which no changed net reaches, keep their shapes"
 
 [[goal]]
 figure = "cells_added"
@@ -243,12 +244,20 @@ build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
 fails = "frozen"
 needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
 
-# The AHB-Lite edit with its reset move or its STATUS rewiring left out.
+# The AHB-Lite edit with its reset move, its read-data gate or its STATUS
+# rewiring left out.
 [[fault]]
 name = "reset_clear_left_on"
 patch = "eco/ahbfix/faults/clear_left_on_reset.patch"
 build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
 fails = "crossings"
+needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
+
+[[fault]]
+name = "load_left_in_reset"
+patch = "eco/ahbfix/faults/load_left_in_reset.patch"
+build = "make -o build/grade1200/pnr/final.odb build/eco/clipsat/pnr/final.odb"
+fails = "equiv"
 needs = ["build/grade1200/pnr/final.odb", "build/grade1200/pnr/scan_chains.txt"]
 
 [[fault]]

@@ -179,6 +179,71 @@ if {![dict exists $cone [$status_gate getName]]} {
 }
 puts "eco: STATUS product on [$status_gate getName] pins $status_pins"
 
+# READ DATA LOAD
+# read_data loads when the core takes a read. The load is one AND2 of
+# taken_write's QN and the state decode, fanned out through inverters to
+# the D gates of all 32 flops.
+proc root_of {net} {
+    set inst [driver $net]
+    while {$inst ne "" && [regexp {^(INV|BUF)x} [base_of $inst]]} {
+        set inst [driver [pin_net $inst A]]
+    }
+    return $inst
+}
+
+set load_roots {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    set gate [driver [pin_net [register "u_ahb_regs.read_data\[$bit\]"] D]]
+    set roots {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal]} {
+            set root [root_of [$iterm getNet]]
+            if {$root ne ""} {
+                lappend roots [$root getName]
+            }
+        }
+    }
+    set load_roots [expr {$bit == 0 ? [lsort -unique $roots] : [lmap name $load_roots {
+        expr {$name in $roots ? $name : [continue]}
+    }]}]
+}
+set load_roots [lmap name $load_roots {
+    expr {[regexp {^(SDF|DFF)} [base_of [$block findInst $name]]] ? [continue] : $name}
+}]
+if {[llength $load_roots] != 1} {
+    error "eco: the read data's load comes from [llength $load_roots] gates, not one"
+}
+set load_gate [$block findInst [lindex $load_roots 0]]
+set not_taken_write [pin_net [register u_ahb_regs.taken_write] QN]
+set decode_pin [partner $load_gate {A B} $not_taken_write]
+if {![regexp {^AND2x} [base_of $load_gate]] || $decode_pin eq ""} {
+    error "eco: [$load_gate getName] ([base_of $load_gate]) is not an AND2 of taken_write's QN"
+}
+set decode [pin_net $load_gate $decode_pin]
+puts "eco: read data load on [$load_gate getName], state decode [$decode getName] on $decode_pin"
+
+# core_rst_n is the scan mux of u_core_reset: scan_mode and rst_n, or
+# scan_mode low and the second flop, whose QN a NOR2 with scan_mode inverts.
+set scan_mode [$block findNet scan_mode]
+set core_reset ""
+foreach iterm [[pin_net [register u_core_reset.stage2] QN] getITerms] {
+    set nor [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^NOR2x} [base_of $nor]] || [partner $nor {A B} $scan_mode] eq ""} {
+        continue
+    }
+    foreach load [[pin_net $nor Y] getITerms] {
+        set mux [$load getInst]
+        if {[regexp {^AO21x} [base_of $mux]] && [$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "B"
+            && [partner $mux {A1 A2} $scan_mode] ne ""} {
+            set core_reset [pin_net $mux Y]
+        }
+    }
+}
+if {$core_reset eq ""} {
+    error "eco: no scan mux of u_core_reset.stage2"
+}
+puts "eco: core_rst_n on [$core_reset getName]"
+
 # SPARES
 # A spare is free while every input sits on its group's tie net and its
 # output is open.
@@ -230,34 +295,54 @@ proc touch {net} {
     dict set ::changed_nets [$net getName] $net
 }
 
-# update_pending = request_h AND held_write, OR start_write, on a spare
-# AO22 next to the STATUS gate, which takes it on both pins of its product.
-lassign [nearest_spare AO22x1 [location_of $status_gate]] pending_gate distance
-regexp {^spare_(\d+)_} [$pending_gate getName] -> group
-$pending_gate setDoNotTouch 0
-foreach {pin net} [list A1 $request A2 $held_write B1 $start B2 $write_term] {
-    set iterm [$pending_gate findITerm $pin]
-    set tie [$iterm getNet]
-    $tie setDoNotTouch 0
-    touch $tie
-    $iterm disconnect
-    $iterm connect $net
-    touch $net
+# Takes the nearest free spare of a kind, moves the named inputs off their
+# tie and drives a new net. The others stay on the tie.
+set used {}
+proc use_spare {role kind near inputs} {
+    global block
+    lassign [nearest_spare $kind [location_of $near]] inst distance
+    dict unset ::spares [$inst getName]
+    regexp {^spare_(\d+)_} [$inst getName] -> group
+    $inst setDoNotTouch 0
+    foreach {pin net} $inputs {
+        set iterm [$inst findITerm $pin]
+        set tie [$iterm getNet]
+        $tie setDoNotTouch 0
+        touch $tie
+        $iterm disconnect
+        $iterm connect $net
+        touch $net
+    }
+    set output [odb::dbNet_create $block ahbfix_$role]
+    [$inst findITerm Y] connect $output
+    touch $output
+    lappend ::used [list $role $inst $group $distance]
+    puts [format "eco: %s on %s (group %s), %.1f um from %s" $role [$inst getName] $group $distance [$near getName]]
+    return $output
 }
-set update_pending [odb::dbNet_create $block ahbfix_update_pending]
-[$pending_gate findITerm Y] connect $update_pending
-touch $update_pending
-foreach pin [lrange $status_pins 1 end] {
-    set iterm [$status_gate findITerm $pin]
+
+proc rewire {inst pin net} {
+    set iterm [$inst findITerm $pin]
     touch [$iterm getNet]
     $iterm disconnect
-    $iterm connect $update_pending
+    $iterm connect $net
+}
+
+# update_pending = request_h AND held_write, OR start_write, next to the
+# STATUS gate, which takes it on both pins of its product.
+set update_pending [use_spare update_pending AO22x1 $status_gate \
+    [list A1 $request A2 $held_write B1 $start B2 $write_term]]
+foreach pin [lrange $status_pins 1 end] {
+    rewire $status_gate $pin $update_pending
 }
 if {[lmap pin [lrange $status_pins 1 end] {pin_net $status_gate $pin}] ne [list $update_pending $update_pending]} {
     error "eco: the STATUS product does not take update_pending"
 }
-puts [format "eco: update_pending on %s (group %s), %.1f um from %s" [$pending_gate getName] $group $distance \
-    [$status_gate getName]]
+
+# The read data loads only out of core reset: the state decode goes through
+# a spare AO22 with core_rst_n, whose second product stays on the tie.
+set decode_in_run [use_spare load_out_of_reset AO22x1 $load_gate [list A1 $decode A2 $core_reset]]
+rewire $load_gate $decode_pin $decode_in_run
 
 # CORE RESET ON HCLK
 # The second flop of the hclk reset synchronizer loses its asynchronous
@@ -292,34 +377,13 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
     -output_drc [file join $pnr_dir ahbfix_drc.rpt] -verbose 1
 
 # HELD LAYERS
-# The sign-off configuration holds M7 and V6 as released, so no changed net
-# may reach them.
-set held_shapes 0
-foreach net [dict values $changed_nets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        error "eco: [$net getName] has no route"
-    }
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            set layer [expr {$via eq "NULL" ? "" : [[$via getTopLayer] getName]}]
-        } else {
-            set layer [[$shape getTechLayer] getName]
-        }
-        if {$layer eq "M7"} {
-            incr held_shapes
-        }
-    }
-}
-if {$held_shapes} {
-    error "eco: $held_shapes shapes of the changed nets are on M7 or V6"
-}
+# The sign-off configuration holds M7 and V6 as released.
+source [file join [file dirname $eco_dir] held_layers.tcl]
+clear_held_layers [dict values $changed_nets] {M7} [file join $pnr_dir ahbfix_drc.rpt]
 
-$pending_gate setDoNotTouch 1
+foreach entry $used {
+    [lindex $entry 1] setDoNotTouch 1
+}
 foreach name [dict keys $changed_nets] {
     if {[string match spare_*_low $name]} {
         [dict get $changed_nets $name] setDoNotTouch 1
@@ -330,9 +394,12 @@ save_stage eco 1
 # RECORDS
 set report [open [file join $pnr_dir ahbfix_cells.txt] w]
 puts $report "role cell master group x_um y_um distance_um"
-lassign [$pending_gate getLocation] x y
-puts $report [format "update_pending %s %s %s %.3f %.3f %.1f" [$pending_gate getName] \
-    [[$pending_gate getMaster] getName] $group [microns $x] [microns $y] $distance]
+foreach entry $used {
+    lassign $entry role inst group distance
+    lassign [$inst getLocation] x y
+    puts $report [format "%s %s %s %s %.3f %.3f %.1f" $role [$inst getName] [[$inst getMaster] getName] $group \
+        [microns $x] [microns $y] $distance]
+}
 close $report
 
 set report [open [file join $pnr_dir ahbfix_nets.txt] w]
@@ -340,4 +407,4 @@ foreach name [lsort [dict keys $changed_nets]] {
     puts $report $name
 }
 close $report
-puts "eco: 1 spare used, [dict size $changed_nets] nets routed again"
+puts "eco: [llength $used] spares used, [dict size $changed_nets] nets routed again"

@@ -11,6 +11,17 @@ diff -ru a/rtl/ahb_regs.v b/rtl/ahb_regs.v
  
    // HCLK SIDE: BUS STATE
  
+@@ -328,8 +329,9 @@
+     endcase
+   end
+ 
++  // The acknowledge can cross while the core enters reset, so the read data is never reloaded in reset.
+   always @(posedge clk) begin
+-    if ((core_state == CORE_TAKEN) & !taken_write)
++    if (core_rst_n & (core_state == CORE_TAKEN) & !taken_write)
+       read_data <= read_select;
+   end
+ 
 diff -ru a/rtl/projector.v b/rtl/projector.v
 --- a/rtl/projector.v
 +++ b/rtl/projector.v

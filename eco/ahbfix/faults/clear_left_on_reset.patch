@@ -3,7 +3,7 @@ The edit leaves the second flop of the hclk reset synchronizer on rst_n, so the 
 
 --- a/eco/ahbfix/eco.tcl
 +++ b/eco/ahbfix/eco.tcl
-@@ -275,8 +275,6 @@
+@@ -360,8 +360,6 @@
  set raw_reset [$clear getNet]
  touch $raw_reset
  touch $tie_high

@@ -2,12 +2,12 @@ deliberate test bug: the edit no longer keeps its nets off M7
 
 --- a/eco/clipsat/eco.tcl
 +++ b/eco/clipsat/eco.tcl
-@@ -363,7 +363,7 @@
- # sign-off configuration holds as released. Such a net is routed again with
- # exactly the stretch that it took blocked, so that no neighbour is pushed,
- # and the blockages go once no changed net is left there.
+@@ -361,7 +361,7 @@
+ # HELD LAYERS
+ # The router may still take a changed net up to a held layer, which the
+ # sign-off configuration holds as released.
 -set held_layers {M7}
 +set held_layers {}
- proc held_shapes {net} {
-     global held_layers
-     set boxes {}
+ source [file join [file dirname $eco_dir] held_layers.tcl]
+ clear_held_layers [dict values $changed_nets] $held_layers [file join $pnr_dir eco_drc.rpt]
+ 
