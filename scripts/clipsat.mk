@@ -175,7 +175,7 @@ CLIPSAT_CHECKS_BAD := check-slvt-bad grid-tracks-bad check-scan-shift-bad check-
 	check-gate-assertions-bad check-gds-layers-bad check-views-timing-bad check-views-lef-bad
 CLIPSAT_OWN := clipsat-floorplan clipsat-floorplan-bad clipsat-power-sources clipsat-power-sources-bad \
 	clipsat-saturation clipsat-saturation-netlist clipsat-saturation-bad clipsat-saturation-rtl-bad \
-	clipsat-masks clipsat-masks-bad grade-digest-bad
+	clipsat-masks clipsat-masks-bad grade-digest-bad ahbfix-reset-grade
 
 clipsat-checks: clipsat-views
 	$(CLIPSAT_MAKE) -k $(CLIPSAT_CHECKS)

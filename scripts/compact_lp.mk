@@ -138,6 +138,7 @@ compact-lp-signoff:
 	signoff run $(COMPACT_LP_CONFIG) || status=1; \
 	$(COMPACT_LP_MAKE) -k $(filter-out $(COMPACT_LP_POWER_CHECKS),$(COMPACT_LP_CHECKS) $(COMPACT_LP_CHECKS_BAD)) \
 	    || status=1; \
+	$(MAKE) -k ahbfix-reset ahbfix-reset-bad ahbfix-reset-unmended || status=1; \
 	exit $$status
 
 else
