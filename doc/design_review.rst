@@ -988,3 +988,79 @@ F2 and F3 the clock-tree and floorplan stages, F4 the RTL.
      - minor
      - The clock-tree stage stops if a bank gate's cell differs from it.
      - the clock-tree stage's log
+
+AHB-Lite mend review
+--------------------
+
+The mend of the two ``ahb_regs`` faults (specification, AHB-Lite mend) was
+reviewed once, with the requirements, the plan, the interface description's
+Transfers and Resets sections, the RTL patch and the plan of release 2.1's
+edit, by a reviewer with no part in them, who worked the cases cycle by cycle
+and in a small simulation of the mended and unmended RTL. N1 changed the RTL
+patch and release 2.1's edit, and N2 to N6 the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A ``DIAG_MAP0`` read waits with its acknowledge back. ``rst_n`` falls
+       just before a ``clk`` edge, at which ``core_state`` splits into
+       ``CORE_TAKEN`` and the map is cleared. At the next edge ``read_data``
+       reloads from the cleared map, and the AHB-Lite side, which now takes
+       the reset one ``hclk`` edge later, ends the read OKAY with 0.
+     - serious
+     - ``read_data`` loads only while ``core_rst_n`` is high. Release 2.1's
+       edit puts the load's state decode through a second spare.
+     - release 2.1 equivalence and the planted fault
+       ``load_left_in_reset``; the core reset bench (``make
+       ahbfix-reset-bad``)
+   * - N2
+     - The second flop now samples the first's asynchronous fall, so the
+       assertion is synchronized by one flop only.
+     - lesser
+     - The plan gives the settling time (about 2.4 ns of the period) and why
+       a second flop is not added.
+     - specification, AHB-Lite mend
+   * - N3
+     - When ``rst_n`` falls in the second flop's setup window the AHB-Lite
+       side acts at the third edge, and a core write taken before that edge
+       gets OKAY and is dropped, where the unmended design answered ERROR.
+     - lesser
+     - The interface and the plan give the edge at which ``core_rst_h_n``
+       falls, the edge at which the AHB-Lite side acts, and the dropped
+       write.
+     - the core reset bench
+   * - N4
+     - ``ahb_hresetn`` low at the edge that ends a zero-wait write's data
+       phase drops the write, which the new wording of ``update_pending``
+       seemed to keep.
+     - lesser
+     - The interface says that such a write is not taken. The RTL is
+       unchanged.
+     - interface, Resets
+   * - N5
+     - The plan's reason for keeping the ``clk`` side's asynchronous
+       assertion did not cover a split at the first ``clk`` edge.
+     - lesser
+     - The plan names what leaves the ``clk`` side (acknowledge and read
+       data) and why neither carries a split.
+     - specification, AHB-Lite mend
+   * - N6
+     - The interface note on the unmended releases listed their outcomes
+       inexactly.
+     - lesser
+     - The note lists the one-cycle ERROR, the partly loaded read and the
+       dropped write.
+     - interface, Resets
+   * - N7
+     - No simulation covered the changed reset timing or N1.
+     - lesser
+     - The core reset bench drives ``rst_n`` at offsets across an ``hclk``
+       period, forces the split of N1, and checks the ERROR protocol.
+     - ``make ahbfix-reset``, ``-grade``, ``-bad``

@@ -233,7 +233,9 @@ The interface description (Resets) lists what each reset clears and keeps.
      - ``rst_n`` (core)
      - ``ahb_hresetn`` (AHB-Lite)
    * - assertion
-     - asynchronous, low for at least four ``hclk`` periods, and at power-up
+     - asynchronous, low for at least four ``hclk`` periods, and at power-up.
+       The AHB-Lite side takes it at an ``hclk`` edge, and
+       ``STATUS.core_in_reset`` rises no later than the second one.
      - synchronous to ``hclk``, timed as an AHB-Lite input (1.4 ns)
    * - release
      - through a reset synchronizer on each clock. The readies rise no later
@@ -258,7 +260,9 @@ Scan
 The block is fully scanned with 16 chains. ASAP7 scan flops have only an
 inverted output, so a chain of odd length inverts the pattern. The four flops
 of the two reset synchronizers (``u_core_reset`` and ``u_hclk_core_reset``)
-have an asynchronous reset and no scan twin, and are left out of the chains.
+are left out of the chains. Three have an asynchronous reset and no scan twin.
+The second flop of ``u_hclk_core_reset`` is clocked only, but stays out too,
+so that the chains are those of the earlier releases.
 
 ======  =============  ===========  =================  ===========================================
 mode    ``scan_mode``  ``scan_en``  clocks             scan ports

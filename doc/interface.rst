@@ -317,8 +317,8 @@ matches a transfer gives its response.
        is outstanding until its handshake is back at rest, a few ``clk`` and
        ``hclk`` cycles after its data phase ends or after ``STATUS`` shows its
        write applied.
-     - OKAY, no wait state, ``update_pending`` set until the core has applied
-       and acknowledged it
+     - OKAY, no wait state, ``update_pending`` set from the write's data
+       phase until the core has applied and acknowledged it
    * - write of ``CTRL`` or a map word, a core access outstanding
      - wait states until the earlier access has finished, then as above
    * - read of ``CTRL``, a map word or a counter
@@ -526,14 +526,15 @@ Each reset may be asserted alone, at any time, in the middle of traffic.
      - cleared to 0
      - kept
    * - ``STATUS.core_in_reset``
-     - 1 until no later than the third rising edge of ``hclk`` after ``rst_n``
-       rises
+     - set no later than the second rising edge of ``hclk`` after ``rst_n``
+       falls, so a read from the third edge on shows it, and clear no later
+       than the third rising edge of ``hclk`` after ``rst_n`` rises
      - unchanged
    * - core-register write not yet applied (``update_pending``)
      - dropped, ``update_pending`` cleared
      - kept, still applied by the core
    * - AHB-Lite access waiting for the core
-     - ends with ERROR
+     - ends with ERROR if it still waits when ``STATUS.core_in_reset`` rises
      - abandoned, and its acknowledge is discarded when it returns
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - running, ERROR for core registers
@@ -546,9 +547,21 @@ Each reset may be asserted alone, at any time, in the middle of traffic.
   ``hclk`` periods. It must also be asserted at power-up, which clears the
   request flop. The readies rise after the release, and a beat offered in the
   first cycle that a ready is high is taken.
+* The AHB-Lite side takes the core reset at one ``hclk`` edge in every
+  flop, the edge after ``STATUS.core_in_reset`` is set. An access that
+  completes before that edge ends normally, and a core-register write taken
+  before it gets OKAY and is dropped with the other pending writes.
+* Releases 1.0, 1.1, 2.0 and 3.0 keep two faults here that releases 2.1 and
+  3.1 mend (specification, AHB-Lite mend). A ``STATUS`` read in the data
+  phase of a single core-register write shows ``update_pending`` clear. The
+  core reset's assertion reaches the AHB-Lite side without a clock edge, so
+  an access that waits when ``rst_n`` falls just before an ``hclk`` edge can
+  end with a one-cycle ERROR, a read can end OKAY with part of its data
+  loaded, and a write can end OKAY and be dropped.
 * ``ahb_hresetn`` is synchronous to ``hclk``. A transfer whose address phase
   is in the first ``hclk`` cycle after its release is taken and completes
-  normally. If a core access was outstanding at the reset, the next core access
+  normally. A core-register write whose data phase ends at an edge at which
+  ``ahb_hresetn`` is low is not taken. If a core access was outstanding at the reset, the next core access
   gets wait states until that earlier handshake has finished.
 * A reset in mid-traffic loses the work that it interrupts. After ``rst_n``
   the host rewrites the maps and the enable, reloads the image and writes or

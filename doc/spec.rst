@@ -371,8 +371,11 @@ Resets
   and only where they need one, because ASAP7 scan flops have no asynchronous
   reset. Data registers have none. A second synchronizer, ``u_hclk_core_reset``
   on ``hclk``, gives the core reset as seen on the AHB-Lite side
-  (``core_rst_h_n``). ``rst_n`` must be held low for at least four ``hclk``
-  periods, and must be asserted at power-up.
+  (``core_rst_h_n``). Only its first flop is cleared asynchronously, and the
+  second takes the reset at an ``hclk`` edge, because the AHB-Lite side is
+  not cleared by the core reset but reads it in every flop of its state
+  machine. ``rst_n`` must be held low for at least four ``hclk`` periods, and
+  must be asserted at power-up.
 * ``ahb_hresetn`` is released synchronously to ``hclk`` by the protocol, so it
   is used directly as the synchronous reset of the AHB-Lite state machine and
   is timed as an AHB-Lite input.
@@ -411,9 +414,10 @@ The block is fully scanned. Sign-off modes are ``func`` and ``shift``.
   chain.
 * The two stages of a synchronizer are stitched next to each other, and a
   synchronizer never ends a chain.
-* The four flops of ``u_core_reset`` and ``u_hclk_core_reset`` have an
-  asynchronous reset and no scan twin. They stay out of the chains and are
-  listed as such in the scan report.
+* The four flops of ``u_core_reset`` and ``u_hclk_core_reset`` stay out of
+  the chains and are listed as such in the scan report. Three have an
+  asynchronous reset and no scan twin, and the second flop of
+  ``u_hclk_core_reset`` follows its synchronizer.
 
 Technology
 ----------
@@ -1669,3 +1673,102 @@ bank is accessed on that clock, and fails on any pin that differs, in count
 or in any single cycle. Release 3.0's netlist fails it on all 20 pins, and the
 RTL with the correction banks' read enables tied on fails on the eight read
 pins.
+
+AHB-Lite mend
+-------------
+
+Two faults of ``ahb_regs`` were present in every release up to 3.1. Releases
+2.1 and 3.1, the delivered ones, are mended in their sources and their
+layouts. Releases 1.0, 1.1, 2.0 and 3.0 keep both faults and are still built
+and signed off, with the locked bench's ``review`` run listed as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 26 18
+
+   * - fault
+     - failing case
+     - mend
+     - test
+   * - ``update_pending`` missed a zero-wait write's data phase
+     - A single ``CTRL`` or map write with no core access outstanding,
+       followed back to back by a ``STATUS`` read, read ``update_pending`` as
+       0, and a read one cycle later as 1. The bit was ``request_h`` and
+       ``held_write``, and the request rises only at the end of the write's
+       data phase, which is the cycle in which the read's data is loaded.
+     - ``update_pending`` also holds while ``start_write`` is high, so the
+       write counts as pending from its data phase.
+     - locked bench, ``review`` run
+   * - the core reset's assertion reached the AHB-Lite side unsynchronized
+     - Both flops of ``u_hclk_core_reset`` were cleared asynchronously, so
+       ``core_rst_h_n`` fell at any moment against ``hclk``. The state,
+       ready, response, read-data and request flops take it through paths of
+       different delays, and an edge could see it at some of them only: a
+       one-cycle ERROR, a waiting read or write ending OKAY (the write
+       dropped), or part of ``hrdata_q`` loaded from the core.
+     - The second flop takes the reset from the first at an ``hclk`` edge
+       (``reset_sync`` with ``CLOCKED_ASSERTION``), so ``core_rst_h_n`` is a
+       flop output on both edges and every flop of the AHB-Lite side sees the
+       assertion at one edge. ``read_data`` reloads only while
+       ``core_rst_n`` is high, since the AHB-Lite side may still load it
+       after the core side has taken the reset.
+     - sign-off's crossing check
+
+``core_rst_h_n`` now falls at the first ``hclk`` edge after ``rst_n`` falls,
+or at the second when ``rst_n`` falls within the second flop's setup window,
+and the AHB-Lite side acts on it from the next edge. An access that completes
+before then ends normally, a read with the data that the core read before its
+reset, and a core-register write taken before then gets OKAY and is dropped
+with the other pending writes. The release through the synchronizer is
+unchanged.
+
+The assertion is synchronized by one flop. Its fan-out in the AHB-Lite logic
+is short, so it has about 2.4 ns of the 2857 ps period to settle, and a
+second flop would move the release past the third ``hclk`` edge that the
+interface gives.
+
+The ``clk`` side keeps its asynchronous assertion. Its flops take
+``core_rst_n`` as a synchronous reset, so they may split at the first ``clk``
+edge after ``rst_n`` falls, and all are cleared at the next. Only the
+acknowledge and the read data leave that side. A split acknowledge reaches
+the AHB-Lite side after that side has taken the reset, and ``read_data`` is
+not reloaded in reset, so neither carries the split across.
+
+Sources and layouts
+~~~~~~~~~~~~~~~~~~~
+
+One patch (``eco/ahbfix/rtl.patch``) carries both mends. It applies on top of
+release 3.1's sources and on top of release 2.1's, in which ``ahb_regs``,
+``reset_sync`` and the synchronizer's instance are alike. ``rtl/`` and
+``grade1200/`` are not edited, so make still rebuilds the unmended releases.
+
+* Release 3.1 is laid out anew from its sources with the patch, with its own
+  flow and settings. The second flop of ``u_hclk_core_reset`` becomes a plain
+  flop and stays out of the chains, which are unchanged.
+* Release 2.1 gets a second metal-only edit (``eco/ahbfix/eco.tcl``) on the
+  database of its first. A spare ``AO22x1`` next to the ``STATUS`` gate forms
+  ``update_pending`` from ``request_h``, ``held_write``, and the start and
+  its write term that ``held_write``'s enable selects (their AND is
+  ``start_write``), and the ``STATUS`` product takes it on both of its pins.
+  A second ``AO22x1`` puts the state decode of ``read_data``'s load through
+  ``core_rst_n``. The second flop's ``RESETN`` moves from ``rst_n`` to the
+  tie-high net of its ``SETN``, and the cell stays a ``DFFASRHQNx1`` with
+  its clear tied off. Twelve nets are routed again, off the held M7, and no
+  cell is added, moved or resized.
+
+Tests
+~~~~~
+
+* The locked bench's ``review`` run reads ``STATUS`` back to back after a
+  single ``CTRL`` and a single ``DIAG_MAP0`` write. It fails on the unmended
+  releases, which list it as open, and passes on releases 2.1 and 3.1.
+* The crossing check's ``reset`` entry for ``rst_n`` names the three flops
+  that ``rst_n`` clears (``u_core_reset``'s two and ``u_hclk_core_reset``'s
+  first). On an unmended layout the check finds ``rst_n`` reaching
+  ``u_hclk_core_reset.stage2`` as well and fails. The unmended releases keep
+  their entry without the list, with a reason that names the fault.
+* Planted faults: the pending bit's mend undone in the RTL (bench),
+  the clear put back in the RTL of release 3.1 and rebuilt to placement
+  (crossings), and the edit of release 2.1 without its reset move
+  (crossings), its read-data gate or its ``STATUS`` rewiring
+  (equivalence).

@@ -170,7 +170,8 @@ Runs
        ignored, the unmapped tile range, and no issue with the enable clear.
      - M1, M3, M6, M8
    * - ``+test=review``
-     - The four cases of the second review, each as a directed test (below).
+     - The four cases of the second review, each as a directed test, and a
+       ``STATUS`` read in the data phase of a single write (below).
      - S1 to S4
    * - ``+test=random +seed=N``
      - Six epochs of 30 rows of both passes on one to six words, with random
@@ -210,6 +211,10 @@ The second review's cases:
 4. ``rst_n`` alone clears CTRL, the maps and the counters. A back row with only
    the enable rewritten runs without alias combine, and after the maps are
    rewritten, with it.
+5. A single ``CTRL`` write and a single ``DIAG_MAP0`` write, each 40 ``hclk``
+   cycles after the last core access, and each followed back to back by a
+   ``STATUS`` read, which must show ``update_pending``. Releases 1.0, 1.1,
+   2.0 and 3.0 fail it (specification, AHB-Lite mend).
 
 The ``clips`` run saturates words by tile writes of 2^32 - 1 and gives its
 directed rows ratios of 1000, so each case knows the count that it expects
@@ -329,6 +334,9 @@ named below, and a run that checks it.
    * - STATUS read or read-only write while a core access is outstanding
      - Transfers
      - ``review`` (case 2), ``limits``
+   * - STATUS read in the data phase of a single core-register write
+     - Transfers
+     - ``review`` (case 5)
    * - counter read while the counter moves
      - Counters
      - every ``ROWS`` poll and, from release 1.1, the ``CLIPS`` read after
@@ -1042,6 +1050,41 @@ write gates' test enable tied high it fails the eight ``wclk`` pins at
 edges during reset and scan shift, where the gates run free, eight lanes, and
 a simulation of the netlist with cell delays.
 
+AHB-Lite mend
+~~~~~~~~~~~~~
+
+The locked bench's ``review`` run (case 5) covers the pending bit on every
+level, and fails on the four that keep the fault. The core reset bench
+(``eco/ahbfix/tests/core_reset_tb.sv``) runs ``ahb_regs`` between its two
+reset synchronizers, with ``clk`` at 952 ps and ``hclk`` at 2857 ps out of
+phase and a core model that applies writes 12 ``clk`` cycles after
+``cfg_write_pending``:
+
+==========  ==============================================================
+case        check
+==========  ==============================================================
+a           every ERROR takes two cycles, through every run
+b           ``rst_n`` at 24 offsets an ``hclk`` period across a waiting
+            read and a write waiting behind another: ERROR, or a read OKAY
+            with the held value, and the registers read 0 afterwards
+c           a read whose acknowledge is crossing while ``core_state`` splits
+            into ``CORE_TAKEN`` at the first ``clk`` edge of the reset: ERROR
+            or the held value, never the cleared map
+d           ``STATUS.core_in_reset`` set from the third ``hclk`` edge after
+            ``rst_n`` falls and clear from the fourth after it rises, and a
+            ``CLIPS`` read at the first edge after the release ends with
+            ERROR
+e           ``update_pending`` in a ``STATUS`` read back to back after a
+            single write
+==========  ==============================================================
+
+``make ahbfix-reset`` and ``make ahbfix-reset-grade`` run it on the RTL of
+releases 3.1 and 2.1. ``make ahbfix-reset-bad`` runs it on release 3.1's RTL
+with ``read_data``'s load left on in reset, which fails case c, and ``make
+ahbfix-reset-unmended`` on release 3.0's, which fails case e. Releases 3.1
+and 2.1 also plant the faults listed in the specification (AHB-Lite mend).
+Not checked by the bench: ``ahb_hresetn``, ``scan_mode`` high and netlists.
+
 Not checked
 -----------
 
@@ -1059,6 +1102,11 @@ Not checked
   not, and only its readback and its effect on rows are compared.
 * A reset of the core shorter than four ``hclk`` periods, and X on inputs, which
   the interface forbids.
+* A split capture of the core reset's assertion on the AHB-Lite side. Every
+  simulated flop sees a signal at the same delta, so no run shows one.
+  Sign-off's crossing check holds the structure instead: ``rst_n`` may reach
+  only the synchronizer flops that its ``reset`` entry names. The core reset
+  bench forces the one split on the ``clk`` side that the mend depends on.
 * The wrap of ``CLIPS`` is not simulated by the locked bench. It takes 2^32
   clipped writes, at most one a cycle, which is over 4 s of core time, and
   ``CLIPS`` cannot be written or preset from the ports, so no run can start
