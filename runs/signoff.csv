@@ -37,16 +37,16 @@ projector_1200_clipsat,bench_row_to_sum_latency,13
 projector_1200_clipsat,cell_area_um2,9096.13
 projector_1200_clipsat,core_area_um2,20995.2
 projector_1200_clipsat,die_area_um2,22273.6
-projector_1200_clipsat,excepted_endpoints,2882
+projector_1200_clipsat,excepted_endpoints,2942
 projector_1200_clipsat,exceptions,10
-projector_1200_clipsat,hold_slack_ns,0.014991
+projector_1200_clipsat,hold_slack_ns,0.015003
 projector_1200_clipsat,max_delays_ns,10.833
 projector_1200_clipsat,period_ns,0.833
 projector_1200_clipsat,power_mw,165.094
-projector_1200_clipsat,setup_slack_ns,0.040188
-projector_1200_clipsat,synth_cells,43021
-projector_1200_clipsat,timed_endpoints,53888
-projector_1200_clipsat,wire_length_um,505228
+projector_1200_clipsat,setup_slack_ns,0.040118
+projector_1200_clipsat,synth_cells,43801
+projector_1200_clipsat,timed_endpoints,53886
+projector_1200_clipsat,wire_length_um,505333
 projector_clips,bench_back_entries_per_cycle,1
 projector_clips,bench_forward_entries_per_cycle,1
 projector_clips,bench_row_to_sum_latency,12
@@ -82,16 +82,16 @@ projector_compact,wire_length_um,416833
 projector_compact_lp,bench_back_entries_per_cycle,1
 projector_compact_lp,bench_forward_entries_per_cycle,1
 projector_compact_lp,bench_row_to_sum_latency,12
-projector_compact_lp,cell_area_um2,8188.97
+projector_compact_lp,cell_area_um2,8267.95
 projector_compact_lp,core_area_um2,16617
 projector_compact_lp,die_area_um2,18000
-projector_compact_lp,excepted_endpoints,2684
+projector_compact_lp,excepted_endpoints,2756
 projector_compact_lp,exceptions,10
-projector_compact_lp,hold_slack_ns,0.012491
+projector_compact_lp,hold_slack_ns,0.01316
 projector_compact_lp,max_delays_ns,10.952
 projector_compact_lp,period_ns,0.952
-projector_compact_lp,power_mw,109.244
-projector_compact_lp,setup_slack_ns,0.031775
-projector_compact_lp,synth_cells,39241
-projector_compact_lp,timed_endpoints,46828
-projector_compact_lp,wire_length_um,403430
+projector_compact_lp,power_mw,110.01
+projector_compact_lp,setup_slack_ns,0.026629
+projector_compact_lp,synth_cells,39407
+projector_compact_lp,timed_endpoints,46838
+projector_compact_lp,wire_length_um,408039
