@@ -1681,6 +1681,8 @@ Two faults of ``ahb_regs`` were present in every release up to 3.1. Releases
 2.1 and 3.1, the delivered ones, are mended in their sources and their
 layouts. Releases 1.0, 1.1, 2.0 and 3.0 keep both faults and are still built
 and signed off, with the locked bench's ``review`` run listed as open.
+Coverage, mutants and the netlist simulation need every run to pass, so
+their sign-off fails on those checks.
 
 .. list-table::
    :header-rows: 1
