@@ -56,3 +56,34 @@ failed on its line, and each level's figures line equalled the recorded one
 (release 2.1: setup +40.188 ps, hold +14.991 ps, 165.09 mW; release 2.0:
 +60.429 ps, +14.997 ps, 165.09 mW). The mask comparison found the same 11
 layers changed.
+
+AHB-Lite mend
+-------------
+
+Release 2.1 with the AHB-Lite mend is commit 1a4f631: the saturation edit
+followed by a second metal-only edit, ``eco/ahbfix/eco.tcl``, on the sources
+with ``eco/ahbfix/rtl.patch`` (record AHB-Lite mend). Its layout is the one
+that ``make clipsat-final`` builds with the scripts of commit 183e864; later
+commits change no file that the layout or sign-off reads, apart from the
+records, the README and CI.
+
+``signoff run signoff/projector_1200_clipsat.toml --release``, with the files
+of commit 1a4f631 and the build folder of the recorded run, took 24 min 10 s
+on 15 cores while a CI run on a clean clone and two single-check runs of
+release 1.0 shared them, and passed with nothing open::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  rebuilt      13 of 13 items passed, 4 s
+    PASS  crossings    6 of 6 items passed, 146 s
+    PASS  bench        12 of 12 items passed, 147 s
+    PASS  equiv        6 of 6 items passed, 186 s
+    PASS  frozen       7 of 7 items passed, 194 s
+    PASS  slack        42 of 42 items passed, 202 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       24 of 24 items passed, 690 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS projector_1200_clipsat: 32 passed; not applicable: antenna, levels
+
+Its figures line equalled the recorded run's: setup +40.118 ps, hold
++15.003 ps, 165.09 mW, 43,801 cells synthesized for the reference.
+``make signoff`` on a clean clone was not run for the mend.

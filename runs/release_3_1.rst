@@ -77,3 +77,42 @@ release 3.0 rebuild of five levels took 3 h 45 min with the layouts built one
 after another; six levels, with the layouts in two streams, are expected to
 take about four and a half hours, which did not fit in the time left after
 the release run and the CI runs.
+
+AHB-Lite mend
+-------------
+
+Release 3.1 with the AHB-Lite mend is commit 1a4f631: the low-power slice's
+sources with ``eco/ahbfix/rtl.patch`` on top, laid out anew with the flow and
+settings above (record AHB-Lite mend). Its layout is the one that ``make
+COMPACT_LP=1 final`` builds from the sources of commit 183e864; later commits
+change no file that the layout or sign-off reads, apart from the records, the
+README and CI.
+
+``signoff run signoff/projector_compact_lp.toml --release``, with the files of
+commit 1a4f631 and the build folder of the recorded run, took 20 min 14 s on
+15 cores with nothing else running, and passed with nothing open::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      12 of 12 items passed, 4 s
+    PASS  crossings    6 of 6 items passed, 111 s
+    PASS  equiv        6 of 6 items passed, 153 s
+    PASS  bench        12 of 12 items passed, 154 s
+    PASS  slack        42 of 42 items passed, 162 s
+    PASS  frozen       3 of 3 items passed, 166 s
+    PASS  mutants      2 of 2 items passed, 485 s
+    PASS  clocks       16 of 16 items passed, 526 s
+    PASS  ir           2 of 2 items passed, 623 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       34 of 34 items passed, 581 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS projector_compact_lp: 32 passed; not applicable: antenna, levels
+
+Its figures line equalled the recorded run's: setup +26.629 ps, hold
++13.160 ps, 110.01 mW, 18,000 um2 of die, 39,407 cells synthesized, 8,268 um2
+of cells.
+
+``.ci/run`` on a clean clone of commit a88a1d8, which differs from 1a4f631
+only in the README and the specification, with an empty ``HOME``, passed in
+10 min 43 s while release 2.1's release run shared the cores. It runs release
+1.0's bench without coverage, since coverage needs the review run that
+release 1.0 keeps open.

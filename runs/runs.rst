@@ -295,3 +295,21 @@ the worst at FF. The run records named in the last column give the cause and fix
      - 0
      - 8,268 um2 without macros; 110.0 mW
      - AHB-Lite mend
+   * - release 2.1 with the AHB-Lite mend (1a4f631)
+     - whole sign-off with --release
+     - +40.1 ps (sign-off)
+     - 0
+     - +15.0 ps (sign-off)
+     - incremental route of 12 nets only
+     - 0
+     - 9,096 um2 without macros; 165.1 mW
+     - Release 2.1
+   * - release 3.1 with the AHB-Lite mend (1a4f631)
+     - whole sign-off with --release
+     - +26.6 ps (sign-off)
+     - 0
+     - +13.2 ps (sign-off)
+     - 3,697 tracks (last global route)
+     - 0
+     - 8,268 um2 without macros; 110.0 mW
+     - Release 3.1
