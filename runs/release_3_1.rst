@@ -116,3 +116,19 @@ only in the README and the specification, with an empty ``HOME``, passed in
 10 min 43 s while release 2.1's release run shared the cores. It runs release
 1.0's bench without coverage, since coverage needs the review run that
 release 1.0 keeps open.
+
+Clean rebuild of the delivered releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a clean clone of commit 1a4f631, with an empty ``HOME`` and nothing else
+running, ``make PNR_THREADS=8 signoff-layouts`` rebuilt all six layouts in
+301 s (1.0 101 s, 1.1 44 s, 2.0 111 s, 2.1 40 s in one stream, 3.0 166 s and
+3.1 133 s in the other). ``make clipsat-signoff`` then ended with SIGNOFF PASS
+for ``projector_1200_clipsat`` (32 passed, 24 of 24 faults, record 18 of 18)
+and every own check passing, in 32 min 17 s, and ``make compact-lp-signoff``
+with SIGNOFF PASS for ``projector_compact_lp`` (32 passed, 34 of 34 faults,
+record 18 of 18) and every own check passing, in 28 min 31 s: 65 min 49 s in
+all, with the recorded figures. The whole ``make signoff`` of all six levels
+was not run: releases 1.0, 1.1, 2.0 and 3.0 keep the AHB-Lite faults, so
+their sign-off fails on coverage, mutants and the netlist simulation and the
+target exits with a failure.
