@@ -86,4 +86,7 @@ release 1.0 shared them, and passed with nothing open::
 
 Its figures line equalled the recorded run's: setup +40.118 ps, hold
 +15.003 ps, 165.09 mW, 43,801 cells synthesized for the reference.
-``make signoff`` on a clean clone was not run for the mend.
+On a clean clone of commit 1a4f631, ``make clipsat-signoff`` after the six
+layouts ended with SIGNOFF PASS and every own check passing, in 32 min 17 s,
+with the recorded figures (record Release 3.1, Clean rebuild of the
+delivered releases).
