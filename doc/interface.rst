@@ -534,7 +534,8 @@ Each reset may be asserted alone, at any time, in the middle of traffic.
      - dropped, ``update_pending`` cleared
      - kept, still applied by the core
    * - AHB-Lite access waiting for the core
-     - ends with ERROR if it still waits when ``STATUS.core_in_reset`` rises
+     - ends with ERROR if it still waits after the edge at which
+       ``STATUS.core_in_reset`` is set
      - abandoned, and its acknowledge is discarded when it returns
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - running, ERROR for core registers
@@ -549,8 +550,8 @@ Each reset may be asserted alone, at any time, in the middle of traffic.
   first cycle that a ready is high is taken.
 * The AHB-Lite side takes the core reset at one ``hclk`` edge in every
   flop, the edge after ``STATUS.core_in_reset`` is set. An access that
-  completes before that edge ends normally, and a core-register write taken
-  before it gets OKAY and is dropped with the other pending writes.
+  completes at or before that edge ends normally, and a core-register write
+  taken before it gets OKAY and is dropped with the other pending writes.
 * Releases 1.0, 1.1, 2.0 and 3.0 keep two faults here that releases 2.1 and
   3.1 mend (specification, AHB-Lite mend). A ``STATUS`` read in the data
   phase of a single core-register write shows ``update_pending`` clear. The

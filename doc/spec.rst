@@ -121,8 +121,8 @@ Units
    * - row decompressor
      - ``row_decompressor``
      - ``u_decompressor``
-     - row beats to one entry a cycle, five entry beats of read-ahead (a
-       header takes no room)
+     - row beats to one entry a cycle, five entry beats of read-ahead beside
+       the entry that it offers (a header takes no room)
    * - pass control
      - ``pass_control``
      - ``u_pass_control``
@@ -300,8 +300,8 @@ Queues and throughput
 A forward row sends four sum beats and a back row takes four ratio beats, so a
 row of fewer than four entries would hold issue if these were double buffered.
 The line sums therefore have a queue of five sets, the ratios a queue of four
-sets, and the decompressor five entry beats of read-ahead (a header takes no
-room). It sustains one entry a cycle across row boundaries on the workload.
+sets, and the decompressor five entry beats of read-ahead beside the entry
+that it offers (a header takes no room). It sustains one entry a cycle across row boundaries on the workload.
 Rows of fewer than four entries can wait for a line-sum set, and rows of one
 entry take two beats of the row port each. The depths were
 checked against the workload and the bench's short-row patterns. The plan's
@@ -1719,7 +1719,7 @@ their sign-off fails on those checks.
 ``core_rst_h_n`` now falls at the first ``hclk`` edge after ``rst_n`` falls,
 or at the second when ``rst_n`` falls within the second flop's setup window,
 and the AHB-Lite side acts on it from the next edge. An access that completes
-before then ends normally, a read with the data that the core read before its
+at or before then ends normally, a read with the data that the core read before its
 reset, and a core-register write taken before then gets OKAY and is dropped
 with the other pending writes. The release through the synchronizer is
 unchanged.
