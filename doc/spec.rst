@@ -1679,10 +1679,13 @@ AHB-Lite mend
 
 Two faults of ``ahb_regs`` were present in every release up to 3.1. Releases
 2.1 and 3.1, the delivered ones, are mended in their sources and their
-layouts. Releases 1.0, 1.1, 2.0 and 3.0 keep both faults and are still built
-and signed off, with the locked bench's ``review`` run listed as open.
-Coverage, mutants and the netlist simulation need every run to pass, so
-their sign-off fails on those checks.
+layouts. Releases 1.0, 1.1, 2.0 and 3.0 keep both faults. They are still
+built and run through sign-off, and are not signed off: the locked bench's
+``review`` run fails, coverage and mutants, which need every run to pass,
+are not measured, and the netlist simulation fails its ``review`` items, all
+four listed as open; the fault check fails on the two planted faults that
+the ``review`` run judges (verification plan, Planted faults), so their
+sign-off ends with SIGNOFF FAIL.
 
 .. list-table::
    :header-rows: 1

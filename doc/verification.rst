@@ -713,6 +713,14 @@ review run's case of an AHB-Lite reset with a map write pending, no bench run
 failed on ``request_cleared_by_bus_reset``. Before the ``ROWS`` read during the ratio
 starvation, only ``resets`` failed on ``rows_at_acceptance``.
 
+On releases 1.0, 1.1, 2.0 and 3.0, which keep the AHB-Lite faults
+(specification, AHB-Lite mend), the ``review`` run fails without any planted
+fault, so the fault check cannot judge ``map_write_no_wait`` and
+``request_cleared_by_bus_reset`` by it and fails on both. The pending list
+does not name them, and their sign-off ends with SIGNOFF FAIL. There
+``map_write_no_wait`` still fails the ``workload`` run, which the check does
+not judge.
+
 ``tests/faults/gate_enable_not_forced.patch`` leaves the scatter-add clock
 gate unforced during core reset (R6). It is not in the configuration, because
 no check can catch it. No register behind any clock gate of the RTL has a

@@ -142,6 +142,54 @@ image bank 2 and correction bank 5, then elsewhere. The reference netlist of
 release 2.1, which only the equivalence check reads, grew by 780 cells when
 synthesized from the mended sources; its layout has no new cell.
 
+Sign-off of the unmended releases
+---------------------------------
+
+The pending list was copied again, and now names, for ``projector``,
+``projector_clips``, ``projector_1200`` and ``projector_compact``, the
+``review`` run and the coverage, mutant and netlist-simulation checks.
+``signoff run signoff/projector.toml --only lock,design,bench,coverage``
+on commit b61da73 then ended with ``bench`` (10 of 11) and ``coverage``
+(1 of 2) open and SIGNOFF PARTIAL, in 60 s.
+
+``make PNR_THREADS=8 signoff`` on commit 227e7af, in the working folder with
+the build of the last session and nothing else running, took 153 min 6 s
+and exited with a failure. The six layouts were rebuilt in 301 s. Each part
+in the table is the feed-point check, the whole sign-off and the project's
+own checks with their bad cases. Every own check and bad case passed, and
+each failing part failed on its sign-off alone.
+
+==========================  =======  ============  ==========================  ========  =======
+configuration               release  verdict       open                        faults    part
+==========================  =======  ============  ==========================  ========  =======
+``projector``               1.0      SIGNOFF FAIL  bench 10/11, coverage 1/2,  13 of 15  1,198 s
+                                                   mutants 0/1, gatesim 12/14
+``projector_clips``         1.1      SIGNOFF FAIL  bench 11/12, coverage 1/2,  15 of 17  1,360 s
+                                                   mutants 0/1, gatesim 14/16
+``projector_1200``          2.0      SIGNOFF FAIL  bench 11/12, coverage 1/2,  19 of 21  1,696 s
+                                                   mutants 0/1, gatesim 14/16
+``projector_1200_clipsat``  2.1      SIGNOFF PASS  nothing                     24 of 24  1,856 s
+``projector_compact``       3.0      SIGNOFF FAIL  bench 11/12, coverage 1/2,  24 of 26  1,340 s
+                                                   mutants 0/1, gatesim 14/16
+``projector_compact_lp``    3.1      SIGNOFF PASS  nothing                     34 of 34  1,435 s
+==========================  =======  ============  ==========================  ========  =======
+
+On every unmended level the open items are the ``review`` run, coverage and
+mutants (not measured, since the ``review`` run fails), and the netlist
+simulation's two ``review`` items (synthesized and final netlist); its other
+items passed. The fault check failed on the same two planted faults at each
+level: ``map_write_no_wait``, because no item of the ``review`` run went
+from pass to fail (the ``workload`` run failed on it, 156 mismatches), and
+``request_cleared_by_bus_reset``, because the ``review`` run fails without
+the fault, which sign-off asks to list as pending. The pending list does not
+name either, so each of these whole sign-offs ends with SIGNOFF FAIL, not
+SIGNOFF OPEN. Every other check passed, and the record check of each level
+passed (18 of 18), so the figures equal the recorded ones.
+
+Releases 2.1 and 3.1 ended with SIGNOFF PASS, 32 passed, with their
+recorded figures (setup +40.1 and +26.6 ps, hold +15.0 and +13.2 ps, 165.1
+and 110.0 mW).
+
 Not checked or left open
 ------------------------
 
