@@ -1685,7 +1685,8 @@ built and run through sign-off, and are not signed off: the locked bench's
 are not measured, and the netlist simulation fails its ``review`` items, all
 four listed as open; the fault check fails on the two planted faults that
 the ``review`` run judges (verification plan, Planted faults), so their
-sign-off ends with SIGNOFF FAIL.
+sign-off ends with SIGNOFF FAIL, as the whole sign-off of each on commit
+227e7af did (record AHB-Lite mend, Sign-off of the unmended releases).
 
 .. list-table::
    :header-rows: 1

@@ -190,6 +190,12 @@ Releases 2.1 and 3.1 ended with SIGNOFF PASS, 32 passed, with their
 recorded figures (setup +40.1 and +26.6 ps, hold +15.0 and +13.2 ps, 165.1
 and 110.0 mW).
 
+Not run: the ``--only lock,design,bench,coverage`` run on the three other
+unmended levels (their whole sign-offs above hold the same checks),
+``--release`` on any unmended level (it allows nothing open), and a clean
+clone for this run. CI passed on a clean clone of commit feb7fe0 in 8 min
+44 s.
+
 Not checked or left open
 ------------------------
 
