@@ -1682,11 +1682,12 @@ Two faults of ``ahb_regs`` were present in every release up to 3.1. Releases
 layouts. Releases 1.0, 1.1, 2.0 and 3.0 keep both faults. They are still
 built and run through sign-off, and are not signed off: the locked bench's
 ``review`` run fails, coverage and mutants, which need every run to pass,
-are not measured, and the netlist simulation fails its ``review`` items, all
-four listed as open; the fault check fails on the two planted faults that
-the ``review`` run judges (verification plan, Planted faults), so their
-sign-off ends with SIGNOFF FAIL, as the whole sign-off of each on commit
-227e7af did (record AHB-Lite mend, Sign-off of the unmended releases).
+are not measured, the netlist simulation fails its ``review`` items, and the
+fault check cannot judge the two planted faults that the ``review`` run
+judges (verification plan, Planted faults). All six items are listed as
+open, so their sign-off ends with SIGNOFF OPEN, as the whole sign-off of
+each on commit b6dd454 did (record AHB-Lite mend, Sign-off of the unmended
+releases).
 
 .. list-table::
    :header-rows: 1

@@ -716,8 +716,10 @@ starvation, only ``resets`` failed on ``rows_at_acceptance``.
 On releases 1.0, 1.1, 2.0 and 3.0, which keep the AHB-Lite faults
 (specification, AHB-Lite mend), the ``review`` run fails without any planted
 fault, so the fault check cannot judge ``map_write_no_wait`` and
-``request_cleared_by_bus_reset`` by it and fails on both. The pending list
-does not name them, and their sign-off ends with SIGNOFF FAIL. There
+``request_cleared_by_bus_reset`` by it. The pending list names both for each
+of these releases, so the fault check ends open on them, with every other
+planted fault caught, and their sign-off ends with SIGNOFF OPEN (record
+AHB-Lite mend, Sign-off of the unmended releases). There
 ``map_write_no_wait`` still fails the ``workload`` run, which the check does
 not judge.
 

@@ -145,56 +145,71 @@ synthesized from the mended sources; its layout has no new cell.
 Sign-off of the unmended releases
 ---------------------------------
 
-The pending list was copied again, and now names, for ``projector``,
-``projector_clips``, ``projector_1200`` and ``projector_compact``, the
-``review`` run and the coverage, mutant and netlist-simulation checks.
-``signoff run signoff/projector.toml --only lock,design,bench,coverage``
-on commit b61da73 then ended with ``bench`` (10 of 11) and ``coverage``
-(1 of 2) open and SIGNOFF PARTIAL, in 60 s.
+The pending list names, for ``projector``, ``projector_clips``,
+``projector_1200`` and ``projector_compact``, six items: the ``review`` run,
+the coverage, mutant and netlist-simulation checks, and the fault check's
+``map_write_no_wait`` and ``request_cleared_by_bus_reset``. The copy of the
+list on commit b6dd454 passes ``signoff lock``.
 
-``make PNR_THREADS=8 signoff`` on commit 227e7af, in the working folder with
-the build of the last session and nothing else running, took 153 min 6 s
-and exited with a failure. The six layouts were rebuilt in 301 s. Each part
-in the table is the feed-point check, the whole sign-off and the project's
-own checks with their bad cases. Every own check and bad case passed, and
-each failing part failed on its sign-off alone.
+``make PNR_THREADS=8 signoff`` on commit b6dd454, in the working folder with
+the build of the last session and nothing else running, exited with 0. The
+six layouts were rebuilt in 274 s, and the parts took 168 min 10 s in all.
+Each part in the table is the feed-point check, the whole sign-off and the
+project's own checks with their bad cases. Every own check and bad case
+passed, and every part exited with 0.
 
 ==========================  =======  ============  ==========================  ========  =======
 configuration               release  verdict       open                        faults    part
 ==========================  =======  ============  ==========================  ========  =======
-``projector``               1.0      SIGNOFF FAIL  bench 10/11, coverage 1/2,  13 of 15  1,198 s
+``projector``               1.0      SIGNOFF OPEN  bench 10/11, coverage 1/2,  13 of 15  1,034 s
                                                    mutants 0/1, gatesim 12/14
-``projector_clips``         1.1      SIGNOFF FAIL  bench 11/12, coverage 1/2,  15 of 17  1,360 s
+``projector_clips``         1.1      SIGNOFF OPEN  bench 11/12, coverage 1/2,  15 of 17  1,234 s
                                                    mutants 0/1, gatesim 14/16
-``projector_1200``          2.0      SIGNOFF FAIL  bench 11/12, coverage 1/2,  19 of 21  1,696 s
+``projector_1200``          2.0      SIGNOFF OPEN  bench 11/12, coverage 1/2,  19 of 21  1,868 s
                                                    mutants 0/1, gatesim 14/16
-``projector_1200_clipsat``  2.1      SIGNOFF PASS  nothing                     24 of 24  1,856 s
-``projector_compact``       3.0      SIGNOFF FAIL  bench 11/12, coverage 1/2,  24 of 26  1,340 s
+``projector_1200_clipsat``  2.1      SIGNOFF PASS  nothing                     24 of 24  1,970 s
+``projector_compact``       3.0      SIGNOFF OPEN  bench 11/12, coverage 1/2,  24 of 26  1,782 s
                                                    mutants 0/1, gatesim 14/16
-``projector_compact_lp``    3.1      SIGNOFF PASS  nothing                     34 of 34  1,435 s
+``projector_compact_lp``    3.1      SIGNOFF PASS  nothing                     34 of 34  1,928 s
 ==========================  =======  ============  ==========================  ========  =======
 
 On every unmended level the open items are the ``review`` run, coverage and
-mutants (not measured, since the ``review`` run fails), and the netlist
-simulation's two ``review`` items (synthesized and final netlist); its other
-items passed. The fault check failed on the same two planted faults at each
-level: ``map_write_no_wait``, because no item of the ``review`` run went
-from pass to fail (the ``workload`` run failed on it, 156 mismatches), and
-``request_cleared_by_bus_reset``, because the ``review`` run fails without
-the fault, which sign-off asks to list as pending. The pending list does not
-name either, so each of these whole sign-offs ends with SIGNOFF FAIL, not
-SIGNOFF OPEN. Every other check passed, and the record check of each level
-passed (18 of 18), so the figures equal the recorded ones.
+mutants (not measured, since the ``review`` run fails), the netlist
+simulation's two ``review`` items (synthesized and final netlist), and the
+fault check's two items, each open under its pending row:
+``map_write_no_wait``, because no item of the ``review`` run went from pass
+to fail (the ``workload`` run failed on it, 156 mismatches at each level),
+and ``request_cleared_by_bus_reset``, because the ``review`` run fails
+without the fault. Every other item of these checks passed, every other
+check passed (26 at release 1.0, 27 at the three others), and the record
+check of each level passed (18 of 18), so the figures equal the recorded
+ones. These four levels are not signed off.
 
 Releases 2.1 and 3.1 ended with SIGNOFF PASS, 32 passed, with their
 recorded figures (setup +40.1 and +26.6 ps, hold +15.0 and +13.2 ps, 165.1
 and 110.0 mW).
 
-Not run: the ``--only lock,design,bench,coverage`` run on the three other
-unmended levels (their whole sign-offs above hold the same checks),
-``--release`` on any unmended level (it allows nothing open), and a clean
-clone for this run. CI passed on a clean clone of commit feb7fe0 in 8 min
-44 s.
+The verdict lines of that run, and release 1.0's fault-check lines cut at
+the reason::
+
+    SIGNOFF OPEN projector (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: frozen, antenna, levels
+    SIGNOFF OPEN projector_clips (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: antenna, levels
+    SIGNOFF OPEN projector_1200 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: antenna, levels
+    SIGNOFF PASS projector_1200_clipsat: 32 passed; not applicable: antenna, levels
+    SIGNOFF OPEN projector_compact (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: antenna, levels
+    SIGNOFF PASS projector_compact_lp: 32 passed; not applicable: antenna, levels
+
+    OPEN  faults       13 of 15 items passed, 170 s
+            fail request_cleared_by_bus_reset: bench:run/test=review fails without the fault too, so it can catch nothing [...]
+            fail map_write_no_wait: no item of bench:run/test=review went from pass to fail (fail run/test=workload: BENCH FAIL: 156 mismatches in test workload [...]
+
+The whole sign-off on commit 227e7af, made the same way before the pending
+list named the two faults, ended with SIGNOFF FAIL on the fault check alone
+at each unmended level, with the same open items and the same two faults,
+and ``make signoff`` exited with a failure after 153 min 6 s.
+
+Not run: ``--release`` on any unmended level, and a clean clone for the
+run on commit b6dd454.
 
 Not checked or left open
 ------------------------

@@ -129,6 +129,6 @@ and every own check passing, in 32 min 17 s, and ``make compact-lp-signoff``
 with SIGNOFF PASS for ``projector_compact_lp`` (32 passed, 34 of 34 faults,
 record 18 of 18) and every own check passing, in 28 min 31 s: 65 min 49 s in
 all, with the recorded figures. The whole ``make signoff`` of all six levels
-was not run: releases 1.0, 1.1, 2.0 and 3.0 keep the AHB-Lite faults, so
-their sign-off fails and the target exits with a failure (record AHB-Lite
-mend, Sign-off of the unmended releases, gives the checks).
+was not run: releases 1.0, 1.1, 2.0 and 3.0 keep the AHB-Lite faults, and
+their sign-off failed then (record AHB-Lite mend, Sign-off of the unmended
+releases, gives the checks and the later run).
